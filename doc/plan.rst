@@ -1,0 +1,201 @@
+Frostfish-EVR implementation plan
+=================================
+
+Frostfish-EVR is the whole readout of a 1280 x 720 stacked event-vision
+sensor, from the array's column interface to the CSI-2 controller.
+It is one flat hardened block in sky130hd: two row channels, a shared output
+merger, timestamp and ring node, eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros, and about 36,000 cells at 90 MHz.
+What the block does at its ports and registers is specified in the interface
+specification (``doc/interface.rst``).
+This plan adds how it is built: units, sizes, clocks, floorplan, power and
+scan.
+
+We split the data path the way the RMC chip splits its own in "FDDI Data Link
+Development" (section "RMC Chip"): a real-time side that runs at the array's
+pace on core_clk and never waits on the link, and a bursty buffer side, one
+FIFO per channel, that decouples it from the link on link_clk.
+The only back-pressure to the array is the stall pin.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``evr_row_sequencer``
+     - core
+     - row requests, one time sample per row, input register, four-entry skid
+       of 640-bit segments with their group-occupancy vectors, stall, restart
+       window after reset
+   * - ``evr_priority_encoder``
+     - core
+     - find-first-SLOTS over the 40 group vectors of the working segment,
+       served mask updated in one cycle
+   * - ``evr_extract_crossbar``
+     - core
+     - per slot, a 40:1 selection of a 16-bit mask, registered
+   * - ``evr_packer``
+     - core
+     - time-high word, row header and vector words, at most four a cycle;
+       commit or discard at the end of a row
+   * - ``evr_channel_fifo``
+     - core and link
+     - ``evr_fifo_writer``, four ``evr_sram_bank``, ``evr_fifo_reader`` and the
+       reset bridge of one channel
+   * - ``evr_output_merger``
+     - link
+     - pull pipeline of fixed latency, channel grants, ``csi_*`` registers
+   * - ``evr_timestamp``
+     - ref
+     - 24:1 prescaler, 32-bit microsecond counter, Gray bus into core_clk
+   * - ``evr_ring_node``
+     - ring
+     - byte ring, register file, snapshot and status exchange with the core
+   * - ``evr_core_settings``
+     - core
+     - loads snapshots and applies run and rate at row boundaries
+   * - ``evr_clock_control``
+     - all
+     - glitch-free selection of core_clk, test multiplexers, ``arr_clk``
+
+Each row channel (``evr_row_channel``, two instances) holds the first five
+units.
+SRAMs, clock gates, clock multiplexers and synchronizers are behind wrappers
+(``evr_sram_bank``, ``evr_clock_gate``, ``evr_clock_or``, ``evr_clock_mux``,
+``evr_clock_buffer``, ``evr_sync``, ``evr_reset_sync``).
+
+Throughput and latency
+----------------------
+
+A row takes one header cycle and at least one cycle per segment.
+In the header cycle the packer writes the header and any time-high word, and
+the encoder picks no vector, so the banks never take more than four words a
+cycle.
+A segment with ``k`` non-empty group vectors occupies the encoder for
+``max(1, ceil(k / SLOTS))`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SLOTS = 4
+     - SLOTS = 2
+   * - empty row
+     - 5 cycles
+     - 5 cycles
+   * - full segment
+     - 10 cycles
+     - 20 cycles
+   * - full row
+     - 41 cycles
+     - 81 cycles
+   * - frame of empty rows, high rate
+     - 20.0 us
+     - 20.0 us
+   * - frame of empty rows, low rate
+     - 75.0 us
+     - 75.0 us
+
+A full row is 161 or 162 words, so a channel writes up to 3.9 words a core
+cycle, 354 Mword/s at 90 MHz.
+The port carries two words a link cycle, 187.5 Mword/s, which is the
+6.0 Gb/s of the CSI-2 link.
+Dense scenes therefore fill the FIFOs and the stall paces the array.
+A FIFO of 2,048 words holds 12.7 full rows.
+
+Latency from segment capture (the encoder's load from the skid) to the first
+vector word at a bank is load, encoder, crossbar, packer and bank write, five
+cycles, which leaves two spare against the limit of seven.
+A pull is answered after five link cycles: pull register, read address,
+SRAM read in the second half of the cycle, capture beside the macro, and the
+``csi_*`` register.
+
+Clocks
+------
+
+core_clk is chosen by three latch-based clock gates, one each on fast_clk,
+ref_clk and scan_clk, whose outputs are joined by one OR gate.
+The gates' enable flip-flops run on the raw source clocks and hand over with a
+cross-coupled handshake, so that each gate opens only after the other is seen
+closed.
+Low rate is the reset state, so a reset never waits on a stopped fast_clk.
+The OR gate is the root of one core_clk tree, placed at the centre of the
+core_clk sinks, and ``arr_clk`` is one of its leaves.
+
+.. list-table:: Clock tree budgets
+   :header-rows: 1
+
+   * - clock
+     - skew
+     - insertion
+     - measured from
+   * - core_clk
+     - 0.6 ns
+     - 3.5 ns
+     - fast_clk and ref_clk pins (scan_clk in scan shift)
+   * - link_clk
+     - 0.6 ns
+     - 3.0 ns
+     - link_clk pin
+
+At ss a plain buffer tree over this die comes to about 3.9 ns for core_clk
+(1.5 ns in a three-level multiplexer chain, 1.5 ns of trunk, 0.9 ns of
+leaves), so the selection is a single gating level and the trunks are
+placed inverter spines ahead of the tree builder.
+The link_clk pin and its test multiplexer sit on the west edge at the height
+of the north band, next to the readers and the merger.
+
+Every crossing has a synchronizer behind a wrapper and a bound of at most
+10 ns (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
+The timestamp's Gray bus must keep its bit-to-bit skew within 2 ns.
+
+Floorplan
+---------
+
+The core area is the standard-cell area after scan replacement, taps
+included, plus 2.28 mm2 of SRAM, over the starting utilization of 46%.
+The figures of the trial synthesis and the die that follows are recorded in
+``runs/``.
+
+The SRAM field is two rows of four macros, 4 x 683.1 + 3 x 60 = 2,912 um wide
+and 2 x 416.54 + 60 = 893 um tall, in the middle of the core.
+Channel 0's banks take the west two columns and channel 1's the east two.
+All macros keep port 0 (writes) on their bottom and left edges and port 1
+(reads) on their top and right edges; alternate columns are mirrored, so that
+the 60 um channel between a column pair serves one port.
+The lower row's write ports face the south band and its read ports the
+channel between the rows; the upper row's write ports face that channel and
+its read ports the north band.
+
+* The south band holds both channels' sequencer, skid, encoder, crossbar and
+  packer, channel 0 in the west half and channel 1 in the east half, each
+  above its own 641 flag pins. The 1,280 flags never leave this band.
+* The north band holds the readers, the merger and the ``csi_*`` registers
+  beside their pins.
+* The core_clk gates and the timestamp sit at the top of the south band at
+  its centre. Clock, reset and test pins are on the west edge, the ring node
+  and its pins on the east edge.
+
+Signals use met1 to met4.
+Power is a met4 and met5 mesh, with met5 straps over the macros down to
+their met4 rings, fed only at met5 pins on the west and east edges.
+
+Power and IR drop
+-----------------
+
+Static drop is held to 2% of the supply per rail, 36 mV at 1.8 V, with
+4 mW for each SRAM.
+The block is flat, so it takes the whole budget.
+
+Scan
+----
+
+Flip-flops are replaced by mux-D scan flip-flops and the clock gates carry a
+test enable.
+About 16 chains, none longer than 1,000 flip-flops, each inside one clock
+domain, are stitched by location after global placement.
+Synchronizer and clock-control flip-flops stay out of the chains.

@@ -1,0 +1,21 @@
+// Reset synchronizer: asserts at once, releases on the second clock edge.
+module evr_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,  // scan: reset follows the pin
+  output logic rst_n_out
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in)
+      stage <= 2'b00;
+    else
+      stage <= {stage[0], 1'b1};
+  end
+
+  // In test mode the pin drives the reset directly, so that the tester controls it.
+  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+
+endmodule
