@@ -339,12 +339,14 @@ The row's timestamp is the microsecond count sampled once, when the row is
 requested.
 The header carries its low half.
 
-The frame start bit marks the first row that the channel commits after a frame
-began.
-A frame begins when the channel requests row 0.
-The mark then stays pending until a row is committed with it, so frames whose
-early rows are empty are still marked, and a frame with no event at all leaves
-no trace.
+The frame start bit marks the first row of a frame that the channel commits.
+The mark is armed when the channel forms the header of row 0 and then stays
+pending until a row is committed with it, so frames whose early rows are empty
+are still marked.
+A frame with no event at all leaves no trace, and its mark passes to the first
+committed row of a later frame.
+Rows of the previous frame that are still in the channel when row 0 is
+requested never carry the mark.
 
 Buffering and the output port
 -----------------------------
@@ -443,7 +445,7 @@ The ring never waits: a write lands in the node's register file at once.
    * - 1
      - STATUS
      - read only
-     - 0x0000
+     - 0x0002
      - bit 0: the active rate (1 high); bit 1 ``pending``: a CONTROL write
        is not yet applied; bit 2: the scan is running
    * - 2
@@ -475,7 +477,11 @@ boundary or at the next; the order is free.
 
 ``pending`` is set by every CONTROL write and cleared once the core has applied
 a snapshot taken after the last write.
-STATUS bits 0 and 2 follow the core's applied settings.
+It is also set while the exchange with the core is not live, that is after
+either reset until the first snapshot has been applied, so STATUS reads 0x0002
+after ``ring_rst_n``.
+STATUS bits 0 and 2 are the core's applied settings as it last reported them,
+refreshed with every snapshot request.
 
 When ``run`` falls, each channel stops requesting rows at its next row
 boundary.
@@ -505,6 +511,10 @@ of ``rst_n``.
 A write to TIME_HIGH loads the counter with TIME_HIGH and TIME_LOW within 1 us;
 TIME_LOW must be written first, and the next write to either register must wait
 1 us.
+While the load crosses to the core, row samples hold the last count for up to
+eight ref_clk cycles.
+A reset of either domain within 1 us of a TIME_HIGH write leaves the counter
+undefined until the next preset.
 The counter wraps from 0xFFFF_FFFF to 0.
 
 Resets
@@ -526,6 +536,7 @@ nothing.
        the FIFOs' write sides, the timestamp counter, the core copy of
        CONTROL and the core_clk multiplexer
      - ``arrN_stall`` high, ``arrN_row_req`` low; core_clk runs from ref_clk
+       after a pause of at most four ref_clk cycles
      - see below
    * - ``link_rst_n``
      - link domain: the FIFOs' read sides and the merger
@@ -551,11 +562,13 @@ After ``rst_n``:
 * The timestamp restarts at 0.
 
 A reset of either side of a FIFO empties it.
-The side in reset holds a request to the other side until that side has
-flushed and acknowledged it, so a short reset pulse is never missed.
-Both sides then restart from an empty FIFO, and each keeps its port closed
-until the other side is live again.
+Each side catches the other side's reset asynchronously, so a short reset
+pulse is never missed, and both sides then restart together from an empty FIFO
+once each has cleared its crossing state and seen the other ready.
+Each keeps its port closed until the other side is live again.
 Words not yet delivered are lost, and the row being delivered may be cut short.
+The link side may still deliver, intact and in order, a few words that it had
+read before it saw the reset.
 Until the link side is live again the core side keeps scanning but discards
 every row.
 The first row that it writes afterwards is a row that began after the restart,
@@ -563,8 +576,8 @@ and it starts with a time-high word.
 While the link side waits for the core side, pulls are answered with
 ``csi_valid`` low.
 
-The same request and acknowledge protects the snapshot exchange between the
-ring node and the core.
+The same reset exchange protects the snapshot exchange between the ring node
+and the core.
 After either reset no snapshot is requested or loaded until both sides have
 confirmed that their handshake state matches.
 After ``ring_rst_n`` the core receives the reset values of CONTROL at its next
@@ -598,7 +611,8 @@ Requests that meet
      - applied when the stalled channel reaches its row boundary; ``pending``
        stays set until then
    * - a reset during a rate switch
-     - ``rst_n`` returns core_clk to ref_clk at once without a cut pulse;
+     - ``rst_n`` returns core_clk to ref_clk within four ref_clk cycles without
+       a cut pulse;
        ``link_rst_n`` and ``ring_rst_n`` do not affect the switch, but
        ``ring_rst_n`` makes the next snapshot select low rate
    * - ``rst_n`` while segments of a row are still unsent
