@@ -80,7 +80,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate_switch",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_ring",
+      "+test=full_frame",
+      "+test=fifo_full",
+      "+test=ring",
+      "+test=low_reset",
+      "+test=frame_start",
+      "+test=pending",
+      "+test=ring_core_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -571,8 +571,9 @@ The link side may still deliver, intact and in order, a few words that it had
 read before it saw the reset.
 Until the link side is live again the core side keeps scanning but discards
 every row.
-The first row that it writes afterwards is a row that began after the restart,
-and it starts with a time-high word.
+The first row that it writes afterwards starts with a time-high word.
+It may be a row that was requested before the reset, but it is always whole:
+a row is written either completely or not at all.
 While the link side waits for the core side, pulls are answered with
 ``csi_valid`` low.
 

@@ -106,8 +106,10 @@ module evr_fifo_writer
         else if (row_ends)
           row_state <= ROW_IDLE;
       end else begin
-        // restart once no dropped row is still arriving
-        if (restart_pending && row_state != ROW_DROP && !row_start) begin
+        // Restart once no dropped row is still arriving. A row that starts in
+        // this cycle or the next is still dropped, which keeps rows whole
+        // even when they follow each other without a gap.
+        if (restart_pending && (row_state != ROW_DROP || row_ends)) begin
           restart         <= 1'b1;
           restart_pending <= 1'b0;
         end
