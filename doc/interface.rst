@@ -59,6 +59,11 @@ register is clocked by scan_clk, except the flip-flops of the core_clk
 multiplexer itself.
 ``test_mode`` and ``scan_en`` are 0 in both functional modes and are static
 within a mode.
+With ``test_mode`` high and ``scan_en`` low the block captures: every register,
+the link and ring domains and the timestamp included, is clocked by scan_clk,
+``arr_clk`` is scan_clk, and each reset follows its pin without its
+synchronizer.
+The ports then behave as in a functional mode, counted in scan_clk cycles.
 
 ``arr_clk`` is core_clk forwarded to the array.
 Every array port is timed against ``arr_clk``, so the array sees one clock
@@ -356,9 +361,11 @@ The words of a row become visible to the link side together, when the row is
 committed at its end.
 A row that ends with no vector is discarded and never reaches the port.
 
-When a FIFO cannot take the words of the next cycle, its channel stops
-extracting and the stall rises when the channel's input buffers near full.
+When fewer than 32 words of a FIFO are free, its channel stops extracting,
+and the stall rises when the channel's input buffers near full.
 No segment and no word is lost.
+A FIFO that the link does not drain therefore fills to more than 2,016 words,
+of which all but the row in progress are committed.
 
 Pulls
 ~~~~~
