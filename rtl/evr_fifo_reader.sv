@@ -73,7 +73,9 @@ module evr_fifo_reader
   assign beat_taken    = live && beat_read;
   assign beat_words    = beat_single ? 2'd1 : 2'd2;
   assign received_next = capture_valid[CAPTURE_STAGES-1] ? capture_pointer[CAPTURE_STAGES-1] : received_pointer;
-  assign read_next     = beat_taken ? read_pointer + POINTER_BITS'(beat_words) : read_pointer;
+  // live is left out of the pointer step: it only clears the pointers, and it
+  // comes from the bridge far away, too late for the subtraction below.
+  assign read_next     = beat_read ? read_pointer + POINTER_BITS'(beat_words) : read_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -68,22 +68,28 @@ module evr_row_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!input_hold_next)
-      input_flags <= arr_flags;
-  end
-
-  assign arrived     = pin_valid & scanning;
-  assign input_valid = arrived | input_held;
-
+  // The group occupancy is taken from the pins, ahead of the register, so that
+  // the encoder's pick loop starts from a flip-flop. The flags arrive 6.0 ns
+  // into the cycle, which leaves room for the 16-input OR.
+  logic [VECTORS-1:0] pin_occupancy;
   logic [VECTORS-1:0] input_occupancy;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      input_occupancy[2*g]   = |input_flags[16*g +: 16];
-      input_occupancy[2*g+1] = |input_flags[COLUMNS+16*g +: 16];
+      pin_occupancy[2*g]   = |arr_flags[16*g +: 16];
+      pin_occupancy[2*g+1] = |arr_flags[COLUMNS+16*g +: 16];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!input_hold_next) begin
+      input_flags     <= arr_flags;
+      input_occupancy <= pin_occupancy;
+    end
+  end
+
+  assign arrived     = pin_valid & scanning;
+  assign input_valid = arrived | input_held;
 
   // SKID BUFFER
   logic [FLAG_BITS-1:0] skid_flags     [SKID_ENTRIES];
@@ -100,14 +106,22 @@ module evr_row_sequencer
   logic [1:0]           skid_read_next;
 
   // The occupancy of the skid's head entry is kept in its own register, with its
-  // own copy of the skid-empty flag, because it feeds the encoder's pick loop.
-  logic [VECTORS-1:0]   skid_head_occupancy;
-  (* keep *) logic      occupancy_from_skid;
+  // own copies of the skid-empty flag, because it feeds the encoder's pick loop.
+  // Each copy selects eight occupancy bits, so that no select net needs a
+  // buffer tree.
+  localparam int SELECT_COPIES = VECTORS / 8;
+
+  logic [VECTORS-1:0]                  skid_head_occupancy;
+  (* keep *) logic [SELECT_COPIES-1:0] occupancy_from_skid;
 
   assign head_valid = from_skid | input_valid;
 
   assign head_flags     = from_skid ? skid_flags[skid_read] : input_flags;
-  assign head_occupancy = occupancy_from_skid ? skid_head_occupancy : input_occupancy;
+
+  always_comb begin
+    for (int v = 0; v < VECTORS; v++)
+      head_occupancy[v] = occupancy_from_skid[v / 8] ? skid_head_occupancy[v] : input_occupancy[v];
+  end
 
   // ENCODER FEED
   logic       header_due;
@@ -145,7 +159,7 @@ module evr_row_sequencer
       skid_read           <= '0;
       skid_count          <= '0;
       from_skid           <= 1'b0;
-      occupancy_from_skid <= 1'b0;
+      occupancy_from_skid <= '0;
       header_due          <= 1'b1;
       head_position       <= '0;
     end else begin
@@ -154,7 +168,7 @@ module evr_row_sequencer
       skid_read           <= skid_read_next;
       skid_count          <= skid_count_next;
       from_skid           <= skid_count_next != '0;
-      occupancy_from_skid <= skid_count_next != '0;
+      occupancy_from_skid <= {SELECT_COPIES{skid_count_next != '0}};
       if (header)
         header_due <= 1'b0;
       else if (load && head_position == 2'd3)
