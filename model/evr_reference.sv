@@ -39,7 +39,10 @@ package evr_reference;
   localparam realtime  PRESET_WINDOW   = 1500.0;  // ns in which a preset may not have landed yet
   localparam realtime  FLUSH_WINDOW    = 1000.0;  // ns after rst_n in which old words may still leave
   localparam realtime  RESTART_WINDOW  = 6000.0;  // ns after a release in which rows may be discarded
-  localparam longint   COMMIT_CYCLES   = 200;     // core cycles after which a received row is surely committed
+  localparam longint   COMMIT_CYCLES   = 200;     // core cycles after which an unblocked row is surely committed
+  localparam int       COMMIT_MARGIN   = 96;      // words kept clear of the extraction stop in that estimate
+  localparam longint   GRANT_SLACK     = 16;      // core cycles a grant may precede the last beat of the grant before
+  localparam int       FILL_STOP       = 2016;    // a FIFO fills beyond this before extraction stops
 
   // ERRORS
   int    error_count;
@@ -150,6 +153,8 @@ package evr_reference;
     bit [31:0] vectors [$];
     bit        received;
     longint    received_edge;
+    realtime   received_time;
+    longint    unblocked_edge;         // first edge with room in the FIFO for the row and all before it
     bit [31:0] time_at_receive;
 
     function void make_vectors();
@@ -224,6 +229,15 @@ package evr_reference;
     int        backlog;
     int        max_backlog;
     int        wrap_rows;
+    int        headers;
+    longint    header_received_edge;   // of the last row whose header was delivered
+    longint    now_edge;               // core edge of the caller, for the commit estimate
+
+    // words of the rows requested before a mark
+    realtime   fill_mark;
+    int        fill_words;
+    int        fill_longest;
+    bit        fill_done;
 
     function new(int channel_number);
       channel         = channel_number;
@@ -250,6 +264,13 @@ package evr_reference;
       backlog         = 0;
       max_backlog     = 0;
       wrap_rows       = 0;
+      headers         = 0;
+      header_received_edge = 0;
+      now_edge        = 0;
+      fill_mark       = -1.0;
+      fill_words      = 0;
+      fill_longest    = 0;
+      fill_done       = 0;
     endfunction
 
     function void add_row(row_record record);
@@ -265,6 +286,44 @@ package evr_reference;
         max_backlog = backlog;
       if (record.time_at_receive[31:16] != record.time_expected[31:16])
         wrap_rows++;
+      update_unblocked();
+    endfunction
+
+    // A row is written without waiting for FIFO space once the words of the rows
+    // up to it fit below the extraction stop, so it is committed soon after.
+    function void update_unblocked();
+      int words;
+      words = current == null ? 0 : current.vectors.size() - word_index;
+      foreach (rows[i]) begin
+        if (rows[i].vectors.size() == 0)
+          continue;
+        if (!rows[i].received)
+          break;
+        words += rows[i].vectors.size() + 2;
+        if (rows[i].unblocked_edge < 0 && words <= FILL_STOP - COMMIT_MARGIN)
+          rows[i].unblocked_edge = now_edge;
+      end
+    endfunction
+
+    // words written and not yet delivered, time-high words aside
+    function int waiting_words();
+      int words;
+      words = current == null ? 0 : current.vectors.size() - word_index;
+      foreach (rows[i])
+        if (rows[i].vectors.size() != 0 && rows[i].received)
+          words += rows[i].vectors.size() + 1;
+      return words;
+    endfunction
+
+    function void mark_fill(realtime mark);
+      fill_mark    = mark;
+      fill_words   = 0;
+      fill_longest = current != null && current.request_time < mark ? current.vectors.size() + 2 : 0;
+      fill_done    = 0;
+    endfunction
+
+    function bit fill_complete();
+      return fill_done || idle();
     endfunction
 
     function bit at_boundary();
@@ -319,15 +378,21 @@ package evr_reference;
       return -1;
     endfunction
 
-    // first core edge at which the oldest waiting row was complete, or -1
-    function longint oldest_received_edge();
+    // core edge after which the oldest waiting row is committed within COMMIT_CYCLES, or -1
+    function longint oldest_commit_edge();
       int index;
       if (current != null || resync)
         return -1;
       index = first_waiting();
       if (index < 0 || !rows[index].received)
         return -1;
-      return rows[index].received_edge;
+      return rows[index].unblocked_edge;
+    endfunction
+
+    function int oldest_row();
+      int index;
+      index = first_waiting();
+      return index < 0 ? -1 : rows[index].row;
     endfunction
 
     function bit idle();
@@ -372,11 +437,14 @@ package evr_reference;
         if (value[31:30] == TYPE_VECTOR && value == current.vectors[word_index]) begin
           word_index++;
           words_delivered++;
+          if (fill_mark >= 0.0 && current.request_time < fill_mark)
+            fill_words++;
           if (word_index == current.vectors.size()) begin
             backlog -= current.vectors.size() + 1;
             rows_delivered++;
             current = null;
             prune();
+            update_unblocked();
           end
           return;
         end
@@ -464,6 +532,22 @@ package evr_reference;
       if (record.vectors.size() != 0 && record.received)
         backlog += record.vectors.size() + 1;
 
+      // a row still arriving at the reset was never committed
+      if (resync && !new_stream && record.received && record.received_time >= resync_assert)
+        fail($sformatf("channel %0d: row %0d delivered after rst_n, but its last segment arrived %0.1f ns after the reset",
+                       channel, record.row, record.received_time - resync_assert));
+
+      // words of rows requested before the fill mark
+      if (fill_mark >= 0.0) begin
+        if (record.request_time < fill_mark) begin
+          fill_words += time_high_seen ? 2 : 1;
+          if (record.vectors.size() + 2 > fill_longest)
+            fill_longest = record.vectors.size() + 2;
+        end else begin
+          fill_done = 1;
+        end
+      end
+
       // header fields
       if (record.row != row_number)
         fail($sformatf("channel %0d: header row %0d, expected row %0d", channel, row_number, record.row));
@@ -503,6 +587,9 @@ package evr_reference;
       current        = record;
       word_index     = 0;
       words_delivered++;
+      headers++;
+      header_received_edge = record.received_edge;
+      update_unblocked();
     endfunction
 
     function string describe();
@@ -574,6 +661,16 @@ package evr_reference;
     int            old_segments_after_reset;
     longint        last_request_edge;
     longint        longest_interval;   // core cycles between requests, since cleared
+    longint        last_row_done_edge;
+    int            last_row_done_vectors;
+
+    // directed sequence, started by the first row 0 request after arming
+    bit            script_armed;
+    longint        script_origin;      // edge at which that request was sampled, -1 before
+    int            script_vectors [$]; // non-empty group vectors per segment, scripted rows in order
+    int            script_gaps [$];    // cycles after the origin with no launch
+    int            script_quiet;       // cycles after the origin with no random gap
+    int            script_rows;
 
     function new(int channel_number, bit [63:0] seed, time_model clock_model, stream_channel stream_model);
       channel              = channel_number;
@@ -603,6 +700,45 @@ package evr_reference;
       old_segments_after_reset = 0;
       last_request_edge    = 0;
       longest_interval     = 0;
+      last_row_done_edge   = 0;
+      last_row_done_vectors = 0;
+      script_armed         = 0;
+      script_origin        = -1;
+      script_quiet         = 0;
+      script_rows          = 0;
+    endfunction
+
+    function void arm_script(int vectors [$], int gaps [$], int quiet);
+      script_vectors = vectors;
+      script_gaps    = gaps;
+      script_quiet   = quiet;
+      script_rows    = 0;
+      script_origin  = -1;
+      script_armed   = 1;
+    endfunction
+
+    function longint script_cycle();
+      return script_origin < 0 ? -1 : edge_count - script_origin;
+    endfunction
+
+    // a segment with exactly count non-empty group vectors
+    function void scripted_segment(row_record record, int segment, int count);
+      int positions [2 * GROUPS];
+      foreach (positions[i])
+        positions[i] = i;
+      for (int i = 0; i < count; i++) begin
+        int pick;
+        int swap;
+        bit [15:0] mask;
+        pick = i + random.below(2 * GROUPS - i);
+        swap = positions[i];
+        positions[i] = positions[pick];
+        positions[pick] = swap;
+        mask = random.next();
+        if (mask == 0)
+          mask = 16'h0100;
+        record.segment[segment][(positions[i] % 2) * COLUMNS + 16 * (positions[i] / 2) +: 16] = mask;
+      end
     endfunction
 
     function void set_bit(row_record record, int column, bit polarity);
@@ -637,6 +773,13 @@ package evr_reference;
     function void fill_row(row_record record);
       for (int s = 0; s < SEGMENTS; s++)
         record.segment[s] = '0;
+      if (script_origin >= 0 && SEGMENTS * script_rows < script_vectors.size()) begin
+        for (int s = 0; s < SEGMENTS; s++)
+          if (SEGMENTS * script_rows + s < script_vectors.size())
+            scripted_segment(record, s, script_vectors[SEGMENTS * script_rows + s]);
+        script_rows++;
+        return;
+      end
       case (profile)
         PROFILE_SPARSE: sparse_row(record);
         PROFILE_DENSE:  dense_row(record, density);
@@ -710,6 +853,10 @@ package evr_reference;
           fail($sformatf("array %0d: row %0d requested on a high-rate arr_clk while run and high rate were never written together",
                          channel, address));
         expect_row_zero = 0;
+        if (script_armed && address == 0) begin
+          script_armed  = 0;
+          script_origin = edge_count;
+        end
         last_row = int'(address);
         if (address == 0)
           frames++;
@@ -723,6 +870,7 @@ package evr_reference;
         record.time_expected = clock_time.now();
         record.time_alternate_valid = clock_time.alternate(record.time_alternate);
         record.received     = 0;
+        record.unblocked_edge = -1;
         fill_row(record);
         record.make_vectors();
         queue.push_back(record);
@@ -735,8 +883,13 @@ package evr_reference;
 
       // segment launch
       launch = queue.size() != 0 && queue[0].request_edge < edge_count && !stall_history[3];
-      if (launch && gaps_allowed && gap_percent != 0 && random.chance(gap_percent))
+      if (launch && gaps_allowed && gap_percent != 0 && !(script_origin >= 0 && script_cycle() <= script_quiet) &&
+          random.chance(gap_percent))
         launch = 0;
+      if (script_origin >= 0)
+        foreach (script_gaps[i])
+          if (script_cycle() == script_gaps[i])
+            launch = 0;
       if (queue.size() != 0 && queue[0].request_edge < edge_count && stall_history[3]) begin
         stall_holds++;
         held_cycles++;
@@ -757,7 +910,11 @@ package evr_reference;
           record = queue.pop_front();
           record.received        = 1;
           record.received_edge   = edge_count + 1;
+          record.received_time   = $realtime;
           record.time_at_receive = clock_time.now();
+          last_row_done_edge     = edge_count;
+          last_row_done_vectors  = record.vectors.size();
+          stream.now_edge        = edge_count + 1;
           stream.row_received(record);
           segment_index = 0;
         end
@@ -780,6 +937,12 @@ package evr_reference;
     longint        beats;
     longint        pads;
 
+    // runs of beats of one channel
+    longint        run_start_edge;     // core edge of the first beat of the current run
+    longint        previous_run_end;   // core edge of the last beat before it, -1 if unknown
+    longint        last_beat_edge;
+    int            contested_switches; // switches with rows of the channel left behind committed
+
     function new(stream_channel channel_0, stream_channel channel_1);
       channels[0]   = channel_0;
       channels[1]   = channel_1;
@@ -788,12 +951,17 @@ package evr_reference;
       starved_words = '{0, 0};
       beats         = 0;
       pads          = 0;
+      run_start_edge     = 0;
+      previous_run_end   = -1;
+      last_beat_edge     = 0;
+      contested_switches = 0;
     endfunction
 
     function void link_reset();
       last_channel = -1;
       last_pad     = 0;
       starved_words = '{0, 0};
+      previous_run_end = -1;
     endfunction
 
     function void close_row(int channel, string reason);
@@ -812,6 +980,7 @@ package evr_reference;
       int        channel;
       int        other;
       longint    waiting;
+      int        headers_before;
 
       first  = data[31:0];
       second = data[63:32];
@@ -827,14 +996,34 @@ package evr_reference;
         return;
       end
 
-      if (last_channel >= 0 && last_channel != channel)
+      channels[0].now_edge = core_edge;
+      channels[1].now_edge = core_edge;
+
+      // The grant that ends here began after the last beat before its run, less the
+      // read pipeline, and covered every row committed by then.
+      if (last_channel >= 0 && last_channel != channel) begin
+        longint left;
         close_row(last_channel, $sformatf("channel %0d words", channel));
+        left = channels[last_channel].oldest_commit_edge();
+        if (left >= 0 && previous_run_end >= 0 && left + COMMIT_CYCLES < previous_run_end - GRANT_SLACK)
+          fail($sformatf("channel %0d: grant ended before row %0d, committed by cycle %0d, before the grant began after cycle %0d",
+                         last_channel, channels[last_channel].oldest_row(), left + COMMIT_CYCLES,
+                         previous_run_end - GRANT_SLACK));
+        if (left >= 0 && core_edge - left > COMMIT_CYCLES)
+          contested_switches++;
+        previous_run_end = last_beat_edge;
+        run_start_edge   = core_edge;
+      end
+      if (last_channel < 0)
+        run_start_edge = core_edge;
+      last_beat_edge = core_edge;
+      headers_before = channels[channel].headers;
 
       // a pad ends a grant, so the other channel goes next if it has committed rows
-      waiting = channels[other].oldest_received_edge();
+      waiting = channels[other].oldest_commit_edge();
       if (last_pad && last_channel == channel && waiting >= 0 && core_edge - waiting > COMMIT_CYCLES)
-        fail($sformatf("channel %0d granted again after a pad while channel %0d held row %0d, complete since cycle %0d",
-                       channel, other, channels[other].rows[channels[other].first_waiting()].row, waiting));
+        fail($sformatf("channel %0d granted again after a pad while channel %0d held row %0d, committed by cycle %0d",
+                       channel, other, channels[other].oldest_row(), waiting + COMMIT_CYCLES));
 
       channels[channel].word(first);
       if (second == 0) begin
@@ -843,6 +1032,15 @@ package evr_reference;
       end else begin
         channels[channel].word(second);
       end
+
+      // A row that arrived after the run began was not in its first grant, so the
+      // channel was granted again, which needs the other channel without committed rows.
+      if (channels[channel].headers != headers_before && channels[channel].header_received_edge > run_start_edge &&
+          waiting >= 0 && waiting + COMMIT_CYCLES < channels[channel].header_received_edge)
+        fail($sformatf("channel %0d granted again for row %0d, complete at cycle %0d, while channel %0d held row %0d, committed by cycle %0d",
+                       channel, channels[channel].current == null ? -1 : channels[channel].current.row,
+                       channels[channel].header_received_edge, other, channels[other].oldest_row(),
+                       waiting + COMMIT_CYCLES));
       last_channel = channel;
       last_pad     = second == 0;
 
@@ -851,9 +1049,9 @@ package evr_reference;
       if (waiting >= 0 && core_edge - waiting > COMMIT_CYCLES) begin
         starved_words[other] += 2;
         if (starved_words[other] > FIFO_WORDS + 2)
-          fail($sformatf("channel %0d not granted while it held committed rows (%0d words of channel %0d, row %0d complete at cycle %0d, now %0d)",
-                         other, starved_words[other], channel, channels[other].rows[channels[other].first_waiting()].row,
-                         waiting, core_edge));
+          fail($sformatf("channel %0d not granted while it held committed rows (%0d words of channel %0d, row %0d committed by cycle %0d, now %0d)",
+                         other, starved_words[other], channel, channels[other].oldest_row(),
+                         waiting + COMMIT_CYCLES, core_edge));
       end else begin
         starved_words[other] = 0;
       end

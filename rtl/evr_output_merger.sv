@@ -31,32 +31,54 @@ module evr_output_merger (
   logic [11:0] grant_left;
   logic        last_channel;
 
-  logic [1:0][11:0] available;
+  logic [1:0][1:0]  in_flight;
+  logic [1:0]       has_words;
+  logic [1:0][11:0] available;         // committed less the beat in flight
+  logic [1:0][11:0] available_after;   // and less the grant's first beat
+  logic [11:0]      grant_after;
   logic             start_grant;
   logic             start_channel;
   logic             serve;
   logic             serve_channel;
   logic [11:0]      serve_left;
+  logic [11:0]      serve_after;
   logic             serve_single;
 
+  // Every count that a grant can need is formed in parallel from the FIFO's
+  // registered count, and the beat in flight only selects among them, which
+  // keeps the subtractions out of the path from beat_read to the grant.
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
-      available[channel] = committed[channel];
-      if (beat_read[channel])
-        available[channel] = committed[channel] - (beat_single[channel] ? 12'd1 : 12'd2);
-      if (!link_live[channel])
-        available[channel] = '0;
+      in_flight[channel] = beat_read[channel] ? (beat_single[channel] ? 2'd1 : 2'd2) : 2'd0;
+      case (in_flight[channel])
+        2'd1: begin
+          available[channel]       = committed[channel] - 12'd1;
+          available_after[channel] = committed[channel] - 12'd3;
+        end
+        2'd2: begin
+          available[channel]       = committed[channel] - 12'd2;
+          available_after[channel] = committed[channel] - 12'd4;
+        end
+        default: begin
+          available[channel]       = committed[channel];
+          available_after[channel] = committed[channel] - 12'd2;
+        end
+      endcase
+      has_words[channel] = link_live[channel]
+                         && (committed[channel][11:2] != '0 || committed[channel][1:0] > in_flight[channel]);
     end
   end
+
+  assign grant_after = grant_left - 12'd2;
 
   always_comb begin
     start_grant   = 1'b0;
     start_channel = !last_channel;
     if (!grant_active || !link_live[grant_channel]) begin
-      if (available[!last_channel] != '0) begin
+      if (has_words[!last_channel]) begin
         start_grant   = 1'b1;
         start_channel = !last_channel;
-      end else if (available[last_channel] != '0) begin
+      end else if (has_words[last_channel]) begin
         start_grant   = 1'b1;
         start_channel = last_channel;
       end
@@ -65,6 +87,7 @@ module evr_output_merger (
     serve         = 1'b0;
     serve_channel = grant_channel;
     serve_left    = grant_left;
+    serve_after   = grant_after;
     if (pull) begin
       if (grant_active && link_live[grant_channel]) begin
         serve = 1'b1;
@@ -72,6 +95,7 @@ module evr_output_merger (
         serve         = 1'b1;
         serve_channel = start_channel;
         serve_left    = available[start_channel];
+        serve_after   = available_after[start_channel];
       end
     end
     serve_single = (serve_left == 12'd1);
@@ -100,7 +124,7 @@ module evr_output_merger (
           grant_left   <= '0;
         end else begin
           grant_active <= 1'b1;
-          grant_left   <= serve_left - 12'd2;
+          grant_left   <= serve_after;
         end
       end
     end

@@ -114,9 +114,18 @@ module evr_row_sequencer
   logic [VECTORS-1:0]                  skid_head_occupancy;
   (* keep *) logic [SELECT_COPIES-1:0] occupancy_from_skid;
 
+  // The 640 flag selects take copies of their own, so that the copy that
+  // decides the encoder's load drives control logic only.
+  localparam int FLAG_COPIES = FLAG_BITS / 32;
+
+  (* keep *) logic [FLAG_COPIES-1:0] flags_from_skid;
+
   assign head_valid = from_skid | input_valid;
 
-  assign head_flags     = from_skid ? skid_flags[skid_read] : input_flags;
+  always_comb begin
+    for (int b = 0; b < FLAG_BITS; b++)
+      head_flags[b] = flags_from_skid[b / 32] ? skid_flags[skid_read][b] : input_flags[b];
+  end
 
   always_comb begin
     for (int v = 0; v < VECTORS; v++)
@@ -160,6 +169,7 @@ module evr_row_sequencer
       skid_count          <= '0;
       from_skid           <= 1'b0;
       occupancy_from_skid <= '0;
+      flags_from_skid     <= '0;
       header_due          <= 1'b1;
       head_position       <= '0;
     end else begin
@@ -169,6 +179,7 @@ module evr_row_sequencer
       skid_count          <= skid_count_next;
       from_skid           <= skid_count_next != '0;
       occupancy_from_skid <= {SELECT_COPIES{skid_count_next != '0}};
+      flags_from_skid     <= {FLAG_COPIES{skid_count_next != '0}};
       if (header)
         header_due <= 1'b0;
       else if (load && head_position == 2'd3)

@@ -99,6 +99,10 @@ module frostfish_evr_tb;
   localparam int PULL_RANDOM   = 2;
   localparam int PULL_BURST    = 3;
   localparam int PULL_ISOLATED = 4;
+  localparam int PULL_HELD     = 5;      // isolated pulls while the stall holds the array
+
+  // A pull reaches the writer's space count about this many core cycles later.
+  localparam int FREE_LEAD     = 6;
 
   // CLOCKS
   // Start phases differ so that no two clocks share an edge at the start.
@@ -158,8 +162,14 @@ module frostfish_evr_tb;
     end
   end
 
+  // CLOCKS SEEN BY THE PORTS
+  // With test_mode high and scan_en low every domain captures on scan_clk.
+  wire link_side_clk = test_mode ? scan_clk : link_clk;
+  wire ring_side_clk = test_mode ? scan_clk : ring_clk;
+  wire ref_side_clk  = test_mode ? scan_clk : ref_clk;
+
   // TIMESTAMP COUNT
-  always @(posedge ref_clk)
+  always @(posedge ref_side_clk)
     if (rst_n)
       clock_time.tick();
 
@@ -172,7 +182,10 @@ module frostfish_evr_tb;
   longint  ring_edges;
   longint  ring_check_from;
 
+  bit reset_acted;                   // the model starts at the first falling edge of rst_n
+
   always @(negedge rst_n) begin
+    reset_acted = 1'b1;
     if (started) begin
       streams[0].reset_asserted(0);
       streams[1].reset_asserted(0);
@@ -237,7 +250,7 @@ module frostfish_evr_tb;
     longint       since_release;
 
     // arr_clk may toggle at time 0 in a gate-level run, before the models exist
-    if (arrays[1] != null) begin
+    if (arrays[1] != null && reset_acted) begin
       request[0] = arr0_row_req;
       request[1] = arr1_row_req;
       address[0] = arr0_row_addr;
@@ -261,8 +274,11 @@ module frostfish_evr_tb;
             fail($sformatf("arr%0d: stall high %0d cycles after rst_n release", n, since_release));
         end
 
+        if (test_mode && periods_seen > 3 && (period < 39.99 || period > 40.01))
+          fail($sformatf("arr_clk period %0.3f ns in test mode, expected scan_clk's 40 ns", period));
+
         // the multiplexer switches only with every requested segment sent
-        if (periods_seen > 3 && (period - last_period > 1.0 || last_period - period > 1.0)) begin
+        if (!test_mode && periods_seen > 3 && (period - last_period > 1.0 || last_period - period > 1.0)) begin
           clock_switches++;
           if (rst_n && since_release > 40 && $realtime - core_reset_time > 2000.0)
             for (int n = 0; n < 2; n++)
@@ -298,7 +314,7 @@ module frostfish_evr_tb;
     realtime limit;
     width = $realtime - last_arr_edge;
     last_arr_edge = $realtime;
-    limit = low_rate_known ? REF_HIGH : (fast_high < fast_low ? fast_high : fast_low);
+    limit = test_mode ? 20.0 : low_rate_known ? REF_HIGH : (fast_high < fast_low ? fast_high : fast_low);
     if (port != null && checking && periods_seen > 3) begin
       if (width < limit - 0.002)
         fail($sformatf("arr_clk pulse of %0.3f ns ending in a %0d, shorter than %0.3f ns", width, !arr_clk, limit));
@@ -336,8 +352,10 @@ module frostfish_evr_tb;
   longint  window_words;
   longint  window_pads;
   longint  window_idle;
+  int      single_pulls;                 // pulls forced on top of the pattern
+  int      pull_schedule [$];            // channel 0 script cycles for one pull each
 
-  always @(posedge link_clk) begin : link_side
+  always @(posedge link_side_clk) begin : link_side
     bit        pulled;
     bit        valid;
     bit [63:0] data;
@@ -397,12 +415,22 @@ module frostfish_evr_tb;
       PULL_RANDOM:   next_pull = random.chance(pull_percent);
       PULL_BURST:    next_pull = pull_phase < burst_on;
       PULL_ISOLATED: next_pull = pull_phase == 0;
+      PULL_HELD:     next_pull = pull_phase == 0 &&
+                                 (arrays[0].held_cycles > 20 || FIFO_WORDS - streams[0].waiting_words() < 32);
       default:       next_pull = 1'b0;
     endcase
     pull_phase++;
     if ((pull_mode == PULL_BURST && pull_phase >= burst_on + burst_off) ||
-        (pull_mode == PULL_ISOLATED && pull_phase >= burst_off))
+        ((pull_mode == PULL_ISOLATED || pull_mode == PULL_HELD) && pull_phase >= burst_off))
       pull_phase = 0;
+    if (pull_schedule.size() != 0 && arrays[0].script_cycle() >= pull_schedule[0] - FREE_LEAD) begin
+      next_pull = 1'b1;
+      void'(pull_schedule.pop_front());
+    end
+    if (single_pulls > 0) begin
+      next_pull = 1'b1;
+      single_pulls--;
+    end
     #1.0;
     csi_pull = next_pull;
   end
@@ -415,7 +443,7 @@ module frostfish_evr_tb;
   bit [7:0]  read_low;
   bit [15:0] read_results [$];
 
-  always @(posedge ring_clk) begin : ring_side
+  always @(posedge ring_side_clk) begin : ring_side
     bit       out_valid;
     bit [7:0] out_data;
     bit       in_valid;
@@ -483,9 +511,9 @@ module frostfish_evr_tb;
 
   task automatic ring_flush();
     while (ring_bytes.size() != 0)
-      @(posedge ring_clk);
+      @(posedge ring_side_clk);
     repeat (3)
-      @(posedge ring_clk);
+      @(posedge ring_side_clk);
   endtask
 
   task automatic ring_write(int register_number, bit [15:0] value);
@@ -597,6 +625,40 @@ module frostfish_evr_tb;
                      arrays[channel].rows_requested, arrays[channel].stall_holds, arrays[channel].mid_row_holds));
   endtask
 
+  // Every word of a row requested before the FIFO filled is delivered later, so
+  // those words bound the fill level at the extraction stop from below.
+  task automatic measure_fill(int mode, int percent, int on, int off);
+    realtime deadline;
+
+    set_pulls(PULL_NONE);
+    deadline = $realtime + 60000.0;
+    while (!(arrays[0].held_cycles > 300 && arrays[1].held_cycles > 300) && $realtime < deadline)
+      @(posedge arr_clk);
+    if (!(arrays[0].held_cycles > 300 && arrays[1].held_cycles > 300)) begin
+      fail($sformatf("pulls stopped, but the stall did not hold both channels (%0d and %0d cycles)",
+                     arrays[0].held_cycles, arrays[1].held_cycles));
+      return;
+    end
+    streams[0].mark_fill($realtime);
+    streams[1].mark_fill($realtime);
+
+    // both FIFOs full, pulls with gaps
+    set_pulls(mode, percent, on, off);
+    deadline = $realtime + 150000.0;
+    while (!(streams[0].fill_complete() && streams[1].fill_complete()) && $realtime < deadline)
+      @(posedge link_clk);
+    for (int n = 0; n < 2; n++) begin
+      $display("channel %0d: %0d words from rows requested before the stall, longest row %0d", n,
+               streams[n].fill_words, streams[n].fill_longest);
+      if (!streams[n].fill_complete())
+        fail($sformatf("channel %0d: rows requested before the stall not delivered (%s)", n, streams[n].describe()));
+      else if (streams[n].fill_words < FILL_STOP - streams[n].fill_longest)
+        fail($sformatf("channel %0d: FIFO stopped at %0d words or fewer, expected over %0d less a row of %0d", n,
+                       streams[n].fill_words, FILL_STOP, streams[n].fill_longest));
+      streams[n].fill_mark = -1.0;
+    end
+  endtask
+
   task automatic expect_no_requests(real microseconds, string what);
     int counts [2];
     counts[0] = arrays[0].rows_requested;
@@ -622,7 +684,7 @@ module frostfish_evr_tb;
       end
     end
     repeat (300)
-      @(posedge link_clk);
+      @(posedge link_side_clk);
   endtask
 
   task automatic finish_run();
@@ -720,7 +782,37 @@ module frostfish_evr_tb;
     require(clock_switches >= 2, "two switches of arr_clk");
   endtask
 
+  task automatic pulse_rst_n(realtime width);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_row_end(int channel, realtime limit);
+    longint  last;
+    realtime deadline;
+    last     = arrays[channel].last_row_done_edge;
+    deadline = $realtime + limit;
+    while (!(arrays[channel].last_row_done_edge != last && arrays[channel].last_row_done_vectors != 0) &&
+           $realtime < deadline)
+      @(posedge arr_clk);
+    if (arrays[channel].last_row_done_edge == last)
+      fail($sformatf("channel %0d: no row with events ended within %0.1f us", channel, limit / 1000.0));
+  endtask
+
+  task automatic check_row_pace(int channel, string what);
+    wait_rows(channel, 12, 5000.0);
+    arrays[channel].longest_interval = 0;
+    wait_rows(channel, 20, 5000.0);
+    if (arrays[channel].longest_interval > 5)
+      fail($sformatf("%s: empty rows %0d cycles apart, expected 5", what, arrays[channel].longest_interval));
+  endtask
+
   task automatic test_reset_core();
+    int restarts;
+    int none [$];
+    int live_delays [3] = '{20, 32, 48};
+
     arrays[0].profile = PROFILE_FULL;
     arrays[1].profile = PROFILE_MIX;
     set_pulls(PULL_NONE);
@@ -732,15 +824,66 @@ module frostfish_evr_tb;
     rst_n = 1'b0;
     set_pulls(PULL_EVERY);
     set_profile(PROFILE_MIX);
+
+    // Sequencer CE1: first launch one edge late, then back-to-back empty rows
+    arrays[0].profile     = PROFILE_EMPTY;
+    arrays[0].gap_percent = 0;
+    arrays[0].arm_script(none, {1}, 0);
     wait_us(1.5);
     #7.7;
     rst_n = 1'b1;
     wait_rows(0, 1, 5000.0);
     require(arrays[0].old_segments_after_reset > 0, "segments of the interrupted row sent after rst_n");
     wait_status(16'h0005, 30000.0, "after rst_n");
+    require(arrays[0].script_origin >= 0, "row 0 after rst_n with the first launch late");
+    check_row_pace(0, "first launch one edge late");
+    arrays[0].profile     = PROFILE_MIX;
+    arrays[0].gap_percent = 4;
     wait_us(10.0);
     drain(60.0);
     require(streams[0].restarts == 1 && streams[1].restarts == 1, "one restart of each channel");
+
+    // Sequencer CE4: gaps in cycles 4 and 5 while a segment of 33 to 36 vectors loads
+    set_profile(PROFILE_MIX);
+    arrays[0].arm_script({1, 2, 34, 3, 0, 35, 0, 0}, {4, 5}, 60);
+    arrays[1].arm_script({0, 1, 36, 2}, {4, 5}, 60);
+    pulse_rst_n(400.0);
+    wait_rows(0, 12, 10000.0);
+    require(arrays[0].script_rows == 2 && arrays[1].script_rows == 1, "scripted rows after rst_n");
+    wait_us(4.0);
+
+    // FIFO CE1: short rst_n near a row commit, pulls running
+    for (int delay = 2; delay <= 12; delay += 2) begin
+      set_profile(PROFILE_SPARSE);
+      wait_us(3.0);
+      wait_row_end(0, 5000.0);
+      repeat (delay)
+        @(posedge arr_clk);
+      #3.0;
+      pulse_rst_n(6.0);
+      set_profile(PROFILE_MIX);
+      wait_us(4.0);
+    end
+
+    // FIFO CE3: rst_n shorter than a link cycle just after the FIFO is live again
+    foreach (live_delays[i]) begin
+      pulse_rst_n(300.0);
+      repeat (live_delays[i])
+        @(posedge arr_clk);
+      #2.5;
+      pulse_rst_n(6.0);
+      wait_us(6.0);
+    end
+    restarts = streams[0].restarts;
+    pulse_rst_n(300.0);
+    while (streams[0].restarts == restarts)
+      @(posedge link_clk);
+    #2.0;
+    pulse_rst_n(6.0);
+    wait_us(8.0);
+
+    drain(60.0);
+    require(streams[0].restarts >= 8 && streams[1].restarts >= 8, "restarts after the short rst_n pulses");
   endtask
 
   task automatic test_reset_link();
@@ -768,12 +911,65 @@ module frostfish_evr_tb;
     #1.5;
     link_rst_n = 1'b1;
     wait_us(10.0);
+
+    // FIFO CE2: link reset within ten core cycles of an rst_n release
+    for (int delay = 1; delay <= 10; delay += 3) begin
+      rst_n = 1'b0;
+      #250.0;
+      rst_n = 1'b1;
+      repeat (delay)
+        @(posedge arr_clk);
+      #2.2;
+      link_rst_n = 1'b0;
+      repeat (3)
+        @(posedge link_clk);
+      #1.7;
+      link_rst_n = 1'b1;
+      wait_us(6.0);
+    end
+
+    // FIFO CE4: link reset overlapping the core side coming back
+    rst_n = 1'b0;
+    #120.0;
+    link_rst_n = 1'b0;
+    #130.0;
+    rst_n = 1'b1;
+    repeat (8)
+      @(posedge arr_clk);
+    #3.3;
+    link_rst_n = 1'b1;
+    wait_us(6.0);
+
+    rst_n = 1'b0;
+    #200.0;
+    rst_n = 1'b1;
+    repeat (3)
+      @(posedge arr_clk);
+    #1.1;
+    link_rst_n = 1'b0;
+    repeat (30)
+      @(posedge arr_clk);
+    link_rst_n = 1'b1;
+    wait_us(6.0);
+
+    link_rst_n = 1'b0;
+    #40.0;
+    rst_n = 1'b0;
+    #60.0;
+    link_rst_n = 1'b1;
+    repeat (2)
+      @(posedge link_clk);
+    #2.0;
+    rst_n = 1'b1;
+    wait_us(8.0);
+
     drain(60.0);
-    require(streams[0].restarts == 2 && streams[1].restarts == 2, "two restarts of each channel");
+    require(streams[0].restarts >= 7 && streams[1].restarts >= 7, "restarts after the link and core resets");
   endtask
 
   task automatic test_reset_ring();
     bit [15:0] value;
+    int        rows_before [2];
 
     set_profile(PROFILE_MIX);
     set_pulls(PULL_RANDOM, 60);
@@ -810,6 +1006,62 @@ module frostfish_evr_tb;
     wait_status(16'h0005, 30000.0, "restart");
     wait_us(8.0);
     drain(60.0);
+
+    // capture in test mode, entered with every reset asserted
+    rows_before[0] = streams[0].rows_delivered;
+    rows_before[1] = streams[1].rows_delivered;
+    set_pulls(PULL_NONE);
+    #3.0;
+    rst_n      = 1'b0;
+    link_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4)
+      @(posedge scan_clk);
+    test_mode    = 1'b1;
+    periods_seen = 0;
+    repeat (8)
+      @(posedge scan_clk);
+    #5.0;
+    ring_rst_n = 1'b1;
+    #40.0;
+    link_rst_n = 1'b1;
+    #40.0;
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge scan_clk);
+
+    // a packet for another node passes unchanged
+    ring_packet(1, 3, REG_STATUS, 16'h1234);
+    ring_packet(0, 5, REG_CONTROL, 16'h5678);
+    ring_gap(1);
+    ring_flush();
+    for (int register_number = 0; register_number < 5; register_number++)
+      ring_packet(1, NODE_ADDRESS, register_number, 16'(random.next()));
+    ring_gap(1);
+    ring_flush();
+
+    set_profile(PROFILE_MIX);
+    set_pulls(PULL_RANDOM, 60);
+    ring_write(REG_CONTROL, 16'h0001);
+    wait_status(16'h0004, 40000.0, "scan in test mode");
+    wait_rows(0, 20, 20000.0);
+    wait_rows(1, 20, 20000.0);
+
+    // pull latency in scan_clk cycles
+    set_profile(PROFILE_SPARSE);
+    set_pulls(PULL_ISOLATED, 0, 1, 16);
+    latency_samples = 0;
+    latency_min     = 1 << 20;
+    latency_max     = -1;
+    measure_latency = 1'b1;
+    wait_us(12.0);
+    measure_latency = 1'b0;
+    require(latency_samples >= 4, "isolated pulls answered with data in test mode");
+    if (latency_min != 5 || latency_max != 5)
+      fail($sformatf("pull latency %0d to %0d scan_clk cycles in test mode, expected 5", latency_min, latency_max));
+    drain(100.0);
+    require(streams[0].rows_delivered > rows_before[0] && streams[1].rows_delivered > rows_before[1],
+            "rows scanned in test mode");
   endtask
 
   task automatic test_full_frame();
@@ -846,7 +1098,22 @@ module frostfish_evr_tb;
     set_pulls(PULL_NONE);
     start_block(1);
 
-    wait_us(15.0);
+    // fill level, from several read positions, drained by pulls with gaps
+    measure_fill(PULL_BURST, 0, 1, 1);
+    set_pulls(PULL_EVERY);
+    repeat (173)
+      @(posedge link_clk);
+    measure_fill(PULL_BURST, 0, 2, 1);
+    set_pulls(PULL_EVERY);
+    repeat (401)
+      @(posedge link_clk);
+    measure_fill(PULL_RANDOM, 55, 0, 0);
+    set_pulls(PULL_EVERY);
+    repeat (89)
+      @(posedge link_clk);
+    measure_fill(PULL_BURST, 0, 3, 2);
+    require(port.contested_switches >= 8, "channel switches with both FIFOs holding committed rows");
+
     set_pulls(PULL_BURST, 0, 150, 450);
     wait_us(15.0);
     set_pulls(PULL_NONE);
@@ -978,8 +1245,29 @@ module frostfish_evr_tb;
     rst_n = 1'b1;
     wait_status(16'h0004, 30000.0, "after a short rst_n pulse");
     wait_us(6.0);
+
+    // link resets against the slow core side, one of them shorter than a link cycle
+    @(posedge link_clk);
+    #2.0;
+    link_rst_n = 1'b0;
+    #3.0;
+    link_rst_n = 1'b1;
+    wait_us(6.0);
+    @(posedge link_clk);
+    #4.0;
+    link_rst_n = 1'b0;
+    repeat (2)
+      @(posedge link_clk);
+    link_rst_n = 1'b1;
+    repeat (3)
+      @(posedge link_clk);
+    #2.0;
+    link_rst_n = 1'b0;
+    #5.0;
+    link_rst_n = 1'b1;
+    wait_us(6.0);
     drain(100.0);
-    require(streams[0].restarts == 2 && streams[1].restarts == 2, "two restarts of each channel");
+    require(streams[0].restarts >= 4 && streams[1].restarts >= 4, "restarts after rst_n and link_rst_n in low rate");
   endtask
 
   task automatic test_frame_start();
@@ -996,7 +1284,61 @@ module frostfish_evr_tb;
     require(streams[0].rows_delivered == 2 && streams[1].rows_delivered == 2, "two rows per channel");
   endtask
 
+  // Channel 0 restarts at row 0 with free_words left in its FIFO, so extraction
+  // stops once free_words - 31 words of the scripted rows are written. Cycle c is
+  // the arr_clk edge c cycles after row 0 is sampled, and pulls are issued
+  // FREE_LEAD cycles ahead of the cycle in which their space is wanted.
+  task automatic freeze_case(string name, int free_words, int vectors [$], int gaps [$], int pulls [$]);
+    realtime deadline;
+
+    // channel 0 FIFO at the stop level, run low
+    arrays[0].profile = PROFILE_DENSE;
+    arrays[0].density = 60;
+    arrays[1].profile = PROFILE_EMPTY;
+    set_pulls(PULL_NONE);
+    deadline = $realtime + 60000.0;
+    while (streams[0].waiting_words() < FIFO_WORDS - 32 && $realtime < deadline)
+      @(posedge arr_clk);
+    require(streams[0].waiting_words() >= FIFO_WORDS - 32, $sformatf("%s: channel 0 FIFO full (%0d words waiting)", name,
+                                                                     streams[0].waiting_words()));
+    repeat (200)
+      @(posedge arr_clk);
+    ring_write(REG_CONTROL, 16'h0002);
+    set_pulls(PULL_HELD, 0, 1, 8);
+    wait_status(16'h0001, 60000.0, {name, ": run low with the FIFO full"});
+    while ((arrays[0].queue.size() != 0 || arrays[1].queue.size() != 0) && $realtime < deadline)
+      @(posedge arr_clk);
+    set_pulls(PULL_NONE);
+
+    // single beats down to the free space asked for
+    deadline = $realtime + 20000.0;
+    while (FIFO_WORDS - streams[0].waiting_words() < free_words && $realtime < deadline) begin
+      single_pulls = 1;
+      repeat (10)
+        @(posedge link_clk);
+    end
+    repeat (300)
+      @(posedge arr_clk);
+    $display("%s: %0d words free before row 0", name, FIFO_WORDS - streams[0].waiting_words());
+    require(FIFO_WORDS - streams[0].waiting_words() >= free_words && FIFO_WORDS - streams[0].waiting_words() <= free_words + 4,
+            $sformatf("%s: %0d words free before row 0", name, free_words));
+
+    // restart with the scripted rows, gaps and pulls
+    arrays[0].profile = PROFILE_SPARSE;
+    arrays[0].arm_script(vectors, gaps, 100);
+    arrays[0].expect_row_zero = 1'b1;
+    arrays[1].expect_row_zero = 1'b1;
+    pull_schedule = pulls;
+    ring_write(REG_CONTROL, 16'h0003);
+    deadline = $realtime + 20000.0;
+    while (arrays[0].script_cycle() < 100 && $realtime < deadline)
+      @(posedge arr_clk);
+    require(arrays[0].script_cycle() >= 100 && pull_schedule.size() == 0, {name, ": scripted rows and pulls"});
+  endtask
+
   task automatic test_pending();
+    int none [$];
+
     arrays[0].profile = PROFILE_FULL;
     arrays[1].profile = PROFILE_MIX;
     set_pulls(PULL_NONE);
@@ -1018,6 +1360,22 @@ module frostfish_evr_tb;
     wait_us(1.5);
     low_rate_known = 1'b1;
     wait_us(5.0);
+    drain(100.0);
+
+    // sequencer counterexamples with a full FIFO, in high rate
+    // Pulls alone cannot leave fewer than 32 words free with run low, so CE7 stops
+    // after the header of row 0 rather than before it.
+    low_rate_known = 1'b0;
+    ring_write(REG_CONTROL, 16'h0003);
+    wait_status(16'h0005, 30000.0, "high rate");
+    freeze_case("sequencer CE7, full before the first header", 32, {3, 4, 2, 5, 6, 1, 0, 2, 1, 1, 1, 1}, none, {30, 31, 45});
+    freeze_case("sequencer CE3, full from cycle 4, gap in cycle 5", 32, {3, 2, 5, 1}, {5}, {40});
+    freeze_case("sequencer CE2, gap in 4 while 9 to 12 vectors load, full in 5 to 7, free in 8 and 9",
+                34, {2, 10, 3, 0}, {4}, {8, 9, 40});
+    freeze_case("sequencer CE5, 5 to 8 vectors in 4, full with a gap in 5, free in 6, full in 7 to 10",
+                34, {2, 6, 4, 1}, {5}, {6, 11, 12, 40});
+    freeze_case("sequencer CE6, gap in 4 while 21 to 24 vectors load, full in 9, gap in 10",
+                53, {1, 22, 2, 3}, {4, 10}, {10, 40});
     drain(100.0);
   endtask
 
@@ -1073,10 +1431,11 @@ module frostfish_evr_tb;
     arrays[1]  = new(1, 64'(seed), clock_time, streams[1]);
     port       = new(streams[0], streams[1]);
     ring_model = new();
+    reset_acted    = 1'b0;
     fast_enable    = 1'b1;
-    rst_n          = 1'b0;
-    link_rst_n     = 1'b0;
-    ring_rst_n     = 1'b0;
+    rst_n          = 1'b1;
+    link_rst_n     = 1'b1;
+    ring_rst_n     = 1'b1;
     test_mode      = 1'b0;
     scan_en        = 1'b0;
     scan_in        = '0;
@@ -1122,6 +1481,8 @@ module frostfish_evr_tb;
     window_words     = 0;
     window_pads      = 0;
     window_idle      = 0;
+    single_pulls     = 0;
+    pull_schedule.delete();
     expect_valid   = 1'b0;
     expect_data    = '0;
     expect_care    = 8'hFF;
@@ -1130,6 +1491,11 @@ module frostfish_evr_tb;
     ring_bytes.delete();
     read_results.delete();
 
+    // every reset starts with a falling edge
+    #1.0;
+    rst_n      = 1'b0;
+    link_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
 
     // array gaps everywhere but where throughput is measured
     if (test_name != "workload") begin
