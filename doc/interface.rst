@@ -565,6 +565,8 @@ After ``rst_n``:
   This lets the array finish a row that the reset interrupted, so that no old
   segment is taken as part of a new row.
   The array itself is not reset by ``rst_n``.
+  It must send the rest of the interrupted rows without gaps once it sees
+  stall low, so that they end within 12 cycles of the release.
 * Scanning then starts at row 0 of a new frame once ``run`` is applied.
 * The timestamp restarts at 0.
 

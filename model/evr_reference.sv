@@ -883,8 +883,9 @@ package evr_reference;
 
       // segment launch
       launch = queue.size() != 0 && queue[0].request_edge < edge_count && !stall_history[3];
+      // the rest of a row that rst_n interrupted is sent without gaps
       if (launch && gaps_allowed && gap_percent != 0 && !(script_origin >= 0 && script_cycle() <= script_quiet) &&
-          random.chance(gap_percent))
+          queue[0].epoch == epoch && random.chance(gap_percent))
         launch = 0;
       if (script_origin >= 0)
         foreach (script_gaps[i])

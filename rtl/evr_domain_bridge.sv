@@ -40,17 +40,26 @@ module evr_domain_bridge (
     .rst_n_out (b_catch)
   );
 
+  // Each side's bridge state is held in reset while either side is in reset.
+  // A ready that dropped for only a cycle or two could otherwise rise again on
+  // an echo that the other side sent before it saw the drop.
+  logic a_hold_n;
+  logic b_hold_n;
+
+  assign a_hold_n = a_rst_n & a_catch;
+  assign b_hold_n = b_rst_n & b_catch;
+
   // SYNCHRONIZERS
   evr_sync #(.WIDTH(3)) u_a_sync (
     .clk   (a_clk),
-    .rst_n (a_rst_n),
+    .rst_n (a_hold_n),
     .d     ({a_catch, b_echo, b_ready}),
     .q     ({a_running, a_sees_echo, a_sees_ready})
   );
 
   evr_sync #(.WIDTH(3)) u_b_sync (
     .clk   (b_clk),
-    .rst_n (b_rst_n),
+    .rst_n (b_hold_n),
     .d     ({b_catch, a_echo, a_ready}),
     .q     ({b_running, b_sees_echo, b_sees_ready})
   );
@@ -58,9 +67,9 @@ module evr_domain_bridge (
   // SIDE A
   // Ready rises only after live has been low for a full cycle, so that the
   // user has cleared its crossing state, and only once the echo shows that the
-  // other side has seen ready low. A ready drop is therefore never missed.
-  always_ff @(posedge a_clk or negedge a_rst_n) begin
-    if (!a_rst_n) begin
+  // other side has seen ready low.
+  always_ff @(posedge a_clk or negedge a_hold_n) begin
+    if (!a_hold_n) begin
       a_live   <= 1'b0;
       a_ready  <= 1'b0;
       a_settle <= 1'b0;
@@ -81,8 +90,8 @@ module evr_domain_bridge (
   end
 
   // SIDE B
-  always_ff @(posedge b_clk or negedge b_rst_n) begin
-    if (!b_rst_n) begin
+  always_ff @(posedge b_clk or negedge b_hold_n) begin
+    if (!b_hold_n) begin
       b_live   <= 1'b0;
       b_ready  <= 1'b0;
       b_settle <= 1'b0;
