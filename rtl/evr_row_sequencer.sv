@@ -120,7 +120,11 @@ module evr_row_sequencer
 
   (* keep *) logic [FLAG_COPIES-1:0] flags_from_skid;
 
-  assign head_valid = from_skid | input_valid;
+  // The encoder's load decision takes a copy of the skid-empty flag of its own,
+  // since from_skid also steers the enables of the 680 input flip-flops.
+  (* keep *) logic head_from_skid;
+
+  assign head_valid = head_from_skid | input_valid;
 
   always_comb begin
     for (int b = 0; b < FLAG_BITS; b++)
@@ -168,6 +172,7 @@ module evr_row_sequencer
       skid_read           <= '0;
       skid_count          <= '0;
       from_skid           <= 1'b0;
+      head_from_skid      <= 1'b0;
       occupancy_from_skid <= '0;
       flags_from_skid     <= '0;
       header_due          <= 1'b1;
@@ -178,6 +183,7 @@ module evr_row_sequencer
       skid_read           <= skid_read_next;
       skid_count          <= skid_count_next;
       from_skid           <= skid_count_next != '0;
+      head_from_skid      <= skid_count_next != '0;
       occupancy_from_skid <= {SELECT_COPIES{skid_count_next != '0}};
       flags_from_skid     <= {FLAG_COPIES{skid_count_next != '0}};
       if (header)
