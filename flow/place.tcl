@@ -1,0 +1,78 @@
+source flow/setup.tcl
+load_design 3_1_place_gp
+load_constraints
+estimate_parasitics -placement
+
+# conb_1 beside some cells breaks npc.2, so it gets a site of air each side
+# at every legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ELECTRICAL REPAIR
+repair_design
+report_design_area
+
+# LEGALIZATION
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# The buffering move strung 48 buf_1 cells in series on one sequencer path and
+# then failed on it, so repair keeps to sizing, pin swaps, unbuffering and
+# cloning. repair_design has buffered the long nets already.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "unbuffer,sizeup,swap,clone"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_design_area
+
+# Repair buffers need their supplies too.
+connect_supplies
+
+write_db $build/3_place.odb
+
+# REPORTS
+# Worst paths of every clock in full to the build folder, and a summary with
+# start, end, slack, depth and the share of cell delay for the RTL owners.
+set timing $reports/3_place_timing.txt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/3_place_setup_paths.txt
+report_tns -digits 3 > $timing
+report_wns -digits 3 >> $timing
+
+set summary [open $reports/3_place_summary.txt w]
+puts $summary [format "%-10s %9s %10s %9s  %s" clock wns_ns tns_ns failing "worst path"]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set ends [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  if {![llength $ends]} continue
+  set tns 0.0
+  set failing 0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr failing
+    }
+  }
+  set worst [lindex $ends 0]
+  set points [get_property $worst points]
+  set cells 0
+  set cell_delay 0.0
+  set previous ""
+  foreach point $points {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_name [get_cells -of_objects $pin]] eq [get_name [get_cells -of_objects [lindex $previous 0]]]} {
+      incr cells
+      set cell_delay [expr {$cell_delay + $arrival - [lindex $previous 1]}]
+    }
+    set previous [list $pin $arrival]
+  }
+  set path_delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  puts $summary [format "%-10s %9.3f %10.3f %9d  %s -> %s, %d cells, %.2f of %.2f ns in cells" \
+    $clock [get_property $worst slack] $tns $failing \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] \
+    $cells $cell_delay $path_delay]
+}
+close $summary
+puts [read [open $reports/3_place_summary.txt]]

@@ -1,0 +1,33 @@
+# SYNTHESIS
+SLOTS ?= 4
+# ABC's delay target at ss_100C_1v60
+export ABC_DELAY_PS ?= 8000
+
+# FLOORPLAN
+# Trial synthesis at SLOTS 4 gave 0.600 mm2 of cells after scan replacement,
+# taps included. With the SRAMs' 2.276 mm2 and a 46% start the core is
+# 6.252 mm2. Its height is the south band (550 um), two SRAM rows with one
+# channel (893 um) and the north band (250 um), 622 rows in all, and the
+# width follows at 3,695 um, a 2.18:1 rectangle.
+export CORE_WIDTH ?= 3695.18
+export CORE_HEIGHT ?= 1691.84
+# Core to die edge, a whole number of sites and rows
+export CORE_MARGIN_X ?= 10.12
+export CORE_MARGIN_Y ?= 10.88
+export SOUTH_BAND ?= 550
+# Between macro columns and rows
+export SRAM_CHANNEL ?= 60
+export MACRO_HALO ?= 8
+# Top edge lands 0.8 um above a multiple
+export MACRO_GRID_PITCH ?= 6.9
+export MACRO_GRID_OFFSET ?= 0.8
+export PIN_ORDER_NORTH ?= flow/north_pin_order.txt
+
+# POWER GRID
+export STRAP_WIDTH ?= 1.6
+export STRAP_PITCH ?= 27.2
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.62
+export MAX_SCAN_CHAIN ?= 1000
+export SETUP_MARGIN_NS ?= 0.0
