@@ -189,3 +189,7 @@ bench:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
 	$(MAKE) --no-print-directory ci-flow NUM_THREADS=8
+
+# BACK END
+# Clock tree, routing and finish stages.
+-include flow/backend.mk

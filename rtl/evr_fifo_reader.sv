@@ -77,6 +77,24 @@ module evr_fifo_reader
   // comes from the bridge far away, too late for the subtraction below.
   assign read_next     = beat_read ? read_pointer + POINTER_BITS'(beat_words) : read_pointer;
 
+  // The three counts that a beat can leave are formed in parallel, so that
+  // beat_read only selects one of them.
+  logic [POINTER_BITS-1:0] committed_next;
+  logic [POINTER_BITS-1:0] read_plus_one;
+  logic [POINTER_BITS-1:0] read_plus_two;
+
+  assign read_plus_one = read_pointer + POINTER_BITS'(1);
+  assign read_plus_two = read_pointer + POINTER_BITS'(2);
+
+  always_comb begin
+    if (!beat_read)
+      committed_next = received_next - read_pointer;
+    else if (beat_single)
+      committed_next = received_next - read_plus_one;
+    else
+      committed_next = received_next - read_plus_two;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       received_pointer <= '0;
@@ -89,7 +107,7 @@ module evr_fifo_reader
     end else begin
       received_pointer <= received_next;
       read_pointer     <= read_next;
-      committed        <= received_next - read_next;
+      committed        <= committed_next;
     end
   end
 

@@ -57,10 +57,11 @@ module evr_fifo_writer
     .q     (beat_gray_seen)
   );
 
+  // Each bit is the parity of the Gray bits above it, as a tree of its own
+  // rather than a chain through the lower bits.
   always_comb begin
-    beat_seen[POINTER_BITS-2] = beat_gray_seen[POINTER_BITS-2];
-    for (int i = POINTER_BITS - 3; i >= 0; i--)
-      beat_seen[i] = beat_seen[i+1] ^ beat_gray_seen[i];
+    for (int i = 0; i < POINTER_BITS - 1; i++)
+      beat_seen[i] = ^(beat_gray_seen >> i);
   end
 
   // The beat count holds back at most one word, so the space estimate is safe.
