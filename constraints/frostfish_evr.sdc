@@ -147,6 +147,16 @@ foreach reset {rst_n link_rst_n ring_rst_n} {
 # synchronizer. Each is bounded from its source clock without clock latency,
 # and its hold is not checked: a first stage may sample either value, and held
 # data does not change while it is taken.
+#
+# In func_low core_clk runs from ref_clk, so the crossings between those two
+# lie inside one source clock. Each ends on a first stage that takes a level
+# held for many cycles (the multiplexer's select and active flags, the preset
+# busy flag) or the Gray count. A hold miss there makes the first stage take
+# the new value one edge early, which the two-flop synchronizer absorbs as it
+# absorbs any sampling edge. The Gray count's case is also held by the
+# assertion in evr_timestamp. In scan_shift every crossing runs on scan_clk,
+# and scan_en keeps each flop on its scan input, so the functional path into a
+# first stage is not sampled in that mode.
 proc first_stage {sync} {
   return [get_pins $sync.stage*/D]
 }
