@@ -199,3 +199,52 @@ test enable.
 About 16 chains, none longer than 1,000 flip-flops, each inside one clock
 domain, are stitched by location after global placement.
 Synchronizer and clock-control flip-flops stay out of the chains.
+
+Protocol models
+---------------
+
+Two Murphi models were checked before the RTL of their units was written,
+and their findings are part of this plan.
+``make model`` runs both; each finishes in well under a minute.
+
+The sequencer model follows the stall and skid pipeline cycle by cycle: an
+array that stops three cycles after it samples stall and may leave gaps, the
+input register, the four-entry skid, an encoder busy for 1 to 10 cycles a
+segment, FIFO freezes at any cycle and the hold input.
+It settled these rules:
+
+* Stall is raised when the segments held after this edge, plus the most that
+  can still arrive, exceed five, the skid and the input register together.
+  The most that can still arrive counts every edge at which the array may
+  still launch and the rows already requested. A freeze can hold the encoder
+  at any cycle, so no later drain is counted on.
+* A row is requested only if the same count, with the new row included, fits
+  in five. Without this check the model lost a segment.
+* The queue of requested rows waiting for their header is three deep, which a
+  freeze before the first header needs.
+
+It leaves out reset and the restart window, run, frames and word contents.
+Its seven counterexamples, met while the rules were settled, are replayed by
+the bench runs ``reset_core`` and ``pending``.
+
+The FIFO model follows the commit handshake, the Gray beat count and the reset
+bridge between core_clk and link_clk, with every crossing bit sampled on its
+own, the clocks in any ratio and one reset of each side at any time.
+It settled these rules:
+
+* The reader uses a captured commit pointer only four link edges after the
+  capture, and only if it is still live, so that a core reset that tears the
+  held pointer takes the link side out of live first.
+* Each side catches the other side's reset asynchronously, sends ready and
+  echoes the other side's ready. It goes live only when the other side is
+  ready and has seen this side ready.
+* The catcher of the other side's reset also holds this side's bridge
+  flip-flops in reset. Without it a ready that dropped for a cycle or two rose
+  again on an echo sent before the other side saw the drop, and the writer
+  overwrote an unread word.
+
+It leaves out word contents, the SRAM timing (space returns two edges early),
+the merger, rows of more than one word, the 32-word space margin, the restart
+pulse and a second reset of one side.
+Its counterexamples are replayed by the bench runs ``reset_core`` and
+``reset_link``.

@@ -1,0 +1,84 @@
+Placed timing in func_high
+==========================
+
+Each run is ``make place`` at SLOTS 4 and 4 to 6 threads, read at
+ss_100C_1v60 with 5% OCV, 0.333 ns of setup uncertainty on core_clk and
+0.32 ns on link_clk, and the flow's per-layer wire estimates. The target for
+the placement stage is a worst slack of -0.55 ns on every clock, 5% of the
+core period.
+
+Skid select fanout (runs P2 to P5)
+----------------------------------
+
+The first placement with complete constraints failed on both clocks::
+
+    core_clk  -2.617  -1625.843  2147  u_channel1.u_sequencer.occupancy_from_skid_reg/Q -> u_channel1.u_crossbar.select[73]_reg/D, 29 cells
+    link_clk  -1.727    -16.688    23  u_channel0.link_live_reg/Q -> committed[11]_reg/D, 28 cells
+
+The core path spent 4.7 ns in a buffer tree before its first logic gate. The
+skid-empty flag selected both the 40-bit occupancy that starts the encoder's
+pick loop and the 640 flags, and its copies were merged. The link path ran
+from the bridge's live flag, placed far away, through the read pointer step
+into the subtraction of the committed count.
+
+Fixes, one run each: occupancy formed from the pins ahead of the input
+register, the flag selects split into copies, live taken out of the pointer
+step (P3); the merger's grant counts formed in parallel (P4); a copy of the
+skid-empty flag for the load decision (P5). P5 still showed the same tree
+behind ``head_from_skid``.
+
+Merged copies (run P6)
+----------------------
+
+The netlist showed why: ``flags_from_skid[0]`` drove 710 pins and the other
+19 copies nothing. Yosys had merged the copies, which were bits of one
+register, despite their keep attribute; the crossbar's select copies had fared
+the same (29 of 96 in use). Synthesis now splits the flip-flops behind keep
+wires into single bits and keeps them (``flow/synth.tcl``), and all 96 select
+copies carry load. The cell count rose from 25,040 to 25,209.
+
+P6 then left one path on each clock::
+
+    core_clk  -0.016  -0.047  5  u_channel0.u_fifo.u_writer.beat_gray_seen[10]_reg/Q -> u_channel0.space_ok_reg/D, 18 cells
+    link_clk  -0.653  -0.653  1  u_channel1.beat_read_reg/Q -> committed[23]_reg/D, 17 cells
+
+For P7 the reader forms the three counts that a beat can leave in parallel,
+and the writer decodes the Gray beat count as a parity tree per bit instead of
+a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - core_clk WNS / TNS (ns)
+     - link_clk WNS / TNS (ns)
+     - cells after synthesis
+   * - P2
+     - cac32e5
+     - -2.617 / -1625.8
+     - -1.727 / -16.7
+     - 25,040
+   * - P3
+     - 4255c1e
+     - -0.972 / -11.4
+     - -0.985 / -12.3
+     - 
+   * - P4
+     - 578bad5
+     - -1.231 / -23.5
+     - +0.113 / 0
+     - 
+   * - P5
+     - f80dcbd
+     - -1.177 / -18.9
+     - +0.070 / 0
+     - 25,040
+   * - P6
+     - 0da1ece
+     - -0.016 / -0.05
+     - -0.653 / -0.65
+     - 25,209
+
+Not run at this stage: hold, func_low and scan_shift after placement, and any
+clock tree, so every figure above uses ideal clocks.
