@@ -139,15 +139,15 @@ requirement is missed, and low where a figure of the plan was wrong.
      - high
      - Low rate is the reset value of the register, its core copy and the
        multiplexer, whose gates are latch-based so that a reset cuts no pulse.
-     - Bench run ``rate_switch``, with both resets while fast_clk is stopped
+     - Bench run ``low_reset``: rst_n and ring_rst_n with fast_clk stopped
    * - R3
      - The frame-start mark was lost whenever row 0 had no event, because an
        empty row is rewound with its header.
      - medium
      - Frame start stays pending from the request of row 0 until a row is
        committed with it.
-     - Bench run ``full_frame``, frames in which only row 10 and then row 20
-       have events
+     - Bench run ``frame_start``: frames in which only row 10, then none, then
+       only row 20 have events
    * - R4
      - STATUS could show low rate while a switch to high was still waiting in
        a stalled row, so stopping fast_clk as permitted would hang core_clk
@@ -156,7 +156,7 @@ requirement is missed, and low where a figure of the plan was wrong.
      - STATUS.pending is set by every CONTROL write and cleared only once the
        core has applied a snapshot taken after it; fast_clk may stop only with
        low rate shown and nothing pending.
-     - Bench run ``rate_switch``, pending case
+     - Bench run ``pending``
    * - R5
      - After rst_n alone the snapshot toggles were out of step, so the core
        took the ring node's old acknowledge as the answer to its new request
@@ -165,5 +165,5 @@ requirement is missed, and low where a figure of the plan was wrong.
      - The snapshot handshake sits behind the same reset request and
        acknowledge as the FIFO, and nothing is requested or loaded until both
        sides are live.
-     - FIFO Murphi model (shared bridge); bench run ``reset_core`` during ring
-       traffic
+     - FIFO Murphi model (the bridge is shared); bench run
+       ``ring_core_reset``: rst_n in the middle of back-to-back CONTROL writes
