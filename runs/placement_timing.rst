@@ -44,7 +44,32 @@ P6 then left one path on each clock::
 
 For P7 the reader forms the three counts that a beat can leave in parallel,
 and the writer decodes the Gray beat count as a parity tree per bit instead of
-a chain.
+a chain. P7 meets setup on every clock at placement::
+
+    clock         wns_ns     tns_ns   failing  worst path
+    arr_clk        4.308      0.000         0  arr0_stall_reg/Q -> arr0_stall, 2 cells
+    core_clk       0.001      0.000         0  u_channel1.u_sequencer.occupancy_from_skid[0]_reg/Q -> u_channel1.u_crossbar.select[48]_reg/D, 18 cells
+    fast_clk       8.137      0.000         0  rst_n -> u_clock_control.u_fast_reset.stage[0]_reg/RESET_B, 4 cells
+    link_clk       0.156      0.000         0  u_channel0.u_fifo.u_reader.capture_valid[3]_reg/Q -> committed[11]_reg/D, 16 cells
+    ref_clk        7.543      0.000         0  time_preset[11]_reg/Q -> u_timestamp.preset_held[11]_reg/D, 1 cells
+    ring_clk       7.378      0.000         0  u_core_reset.stage[1]_reg/Q -> u_settings_bridge.a_catch_reg/RESET_B, 5 cells
+
+The worst core_clk path is now the encoder's pick loop itself, with no
+buffer tree ahead of it (``3_place_setup_paths.txt``)::
+
+     fanout   cap    slew   delay    time
+        8    0.126  1.162   1.583   1.583 ^ u_channel1.u_sequencer.occupancy_from_skid[0]_reg/Q (sdfrbp_2)
+        1    0.008  0.243   0.784   2.367 ^ _13704_/Y (mux2i_4)
+        5    0.021  0.199   0.826   4.037 v _13856_/X (maj3_2)
+        5    0.041  0.785   0.722   6.267 ^ _14221_/Y (a211oi_4)
+        1    0.002  0.172   1.253   9.062 v _14277_/X (or4b_1)
+        4    0.015  0.252   0.961  10.023 v _14278_/X (or3_1)
+                                   10.023 v u_channel1.u_crossbar.select[48]_reg/D (sdfrbp_2)
+                                    0.001   slack (MET)
+
+The last two gates, an or4b_1 and an or3_1 that encode the picked index, take
+2.2 ns of the 10.0; they are the first place to look when the clock tree
+takes its share of the margin.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +104,11 @@ a chain.
      - -0.016 / -0.05
      - -0.653 / -0.65
      - 25,209
+   * - P7
+     - 2ef5425
+     - +0.001 / 0
+     - +0.156 / 0
+     - 25,391
 
 Not run at this stage: hold, func_low and scan_shift after placement, and any
 clock tree, so every figure above uses ideal clocks.

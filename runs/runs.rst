@@ -1,0 +1,93 @@
+Runs
+====
+
+One row per run of the flow that decided something. WNS and TNS are setup
+figures in func_high at ss_100C_1v60 with 5% OCV and ideal clocks, in ns,
+for the worst clock. Area is the standard-cell area after placement,
+without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
+``placement_timing.rst`` for P2 to P7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells / area
+   * - T1
+     - 4255c1e
+     - synthesis, SLOTS 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21,673 / 410,309 um2
+   * - T2
+     - 4255c1e
+     - synthesis, SLOTS 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24,939 / 445,248 um2
+   * - P2
+     - cac32e5
+     - placement
+     - -2.617 (core_clk)
+     - -1625.8
+     - not run
+     - not run
+     - not run
+     - 25,040
+   * - P3
+     - 4255c1e
+     - placement
+     - -0.985 (link_clk)
+     - -12.3
+     - not run
+     - not run
+     - not run
+     - 
+   * - P4
+     - 578bad5
+     - placement
+     - -1.231 (core_clk)
+     - -23.5
+     - not run
+     - not run
+     - not run
+     - 
+   * - P5
+     - f80dcbd
+     - placement
+     - -1.177 (core_clk)
+     - -18.9
+     - not run
+     - not run
+     - not run
+     - 25,040
+   * - P6
+     - 0da1ece
+     - placement
+     - -0.653 (link_clk)
+     - -0.65
+     - not run
+     - not run
+     - not run
+     - 25,209
+   * - P7
+     - 2ef5425
+     - placement
+     - +0.001 (core_clk)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 25,391

@@ -6,7 +6,7 @@ It is one flat block in sky130hd at 90 MHz, with three modes (`func_high`, `func
 
 ![Placement of frostfish_evr](doc/placement.png)
 
-Placement at commit 0da1ece (`make place`): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
+Placement of run P7 (commit 2ef5425, `make place`; runs/placement_timing.rst): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
 
 ## Status
 
@@ -14,7 +14,7 @@ The design is **not signed off**. The full-size RTL, bench, models, constraints 
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells after synthesis (SLOTS 4) | about 36,000 planned, 72,000 ceiling | 25,209 | `make synth`, commit 0da1ece |
+| cells after synthesis (SLOTS 4) | about 36,000 planned, 72,000 ceiling | 25,391 | `make synth`, run P7, commit 2ef5425 |
 | empty row | at most 5 core cycles | 5.00 | bench `workload`, figure `bench_empty_row_cycles` |
 | pull to data | fixed, at most 6 link cycles | 5, constant | bench `workload`, `bench_pull_to_data_cycles` |
 | port throughput | at least 1,900 words per 1,000 link cycles | 2,000 | bench `workload`, `bench_port_words_per_kcycle` |
@@ -23,7 +23,7 @@ The design is **not signed off**. The full-size RTL, bench, models, constraints 
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 | starting utilization | 46% | 46.1% | `scripts/check_floorplan.tcl` |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
-| placed setup slack, func_high, ss 1.60 V 100 C, 5% OCV | target -0.55 ns at placement | see runs/ | `make place` |
+| placed setup slack, func_high, ss 1.60 V 100 C, 5% OCV, ideal clocks | at least -0.55 ns at placement | core_clk +0.001, link_clk +0.156, others +4.3 or more | run P7, commit 2ef5425 |
 | hold, both corners, all modes | 0 | not run | |
 | core_clk skew / insertion | 0.6 / 3.5 ns | not run (no clock tree yet) | |
 | link_clk skew / insertion | 0.6 / 3.0 ns | not run | |
