@@ -68,6 +68,21 @@ SRAMs, clock gates, clock multiplexers and synchronizers are behind wrappers
 (``evr_sram_bank``, ``evr_clock_gate``, ``evr_clock_or``, ``evr_clock_mux``,
 ``evr_clock_buffer``, ``evr_sync``, ``evr_reset_sync``).
 
+Size
+----
+
+The requirements plan about 36,000 cells, and the architecture's unit
+estimates summed to about 20,000.
+The trial synthesis (``runs/trial_synthesis.rst``) gave 21,673 cells at
+SLOTS = 2 and 24,939 at SLOTS = 4, and the RTL of run P7 gives 25,391 at
+SLOTS = 4.
+Only 2 and 4 divide the 40 group vectors of a segment, and 4 comes nearest to
+36,000, so SLOTS is 4.
+The count is dominated by the five 640-bit segment registers of each
+channel's input register and skid, which do not grow with SLOTS, so the
+planned size is corrected to about 25,000 cells after synthesis.
+Nothing was added or cut to reach a size.
+
 Throughput and latency
 ----------------------
 
