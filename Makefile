@@ -160,6 +160,27 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl flow/image.py
 clean-design:
 	rm -rf $(BUILD)
 
+# FOUR-STATE RESET
+# Icarus on a netlist (the synthesized one by default) with every register
+# unknown at the start: once each reset has acted, no control output may be
+# unknown. The SRAM's kit model declares its memory after first use, which
+# Icarus refuses, so a run-time copy moves the declaration up.
+FOURSTATE_NETLIST ?= $(BUILD)/1_synth.v
+FOURSTATE_DIR := build/fourstate
+CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+.PHONY: fourstate
+fourstate: $(FOURSTATE_NETLIST)
+	@mkdir -p $(FOURSTATE_DIR)
+	awk '/^reg \[DATA_WIDTH-1:0\] *mem/ {next} {print} /parameter T_HOLD/ {print "reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];"}' \
+	  $(SRAM_VERILOG) > $(FOURSTATE_DIR)/$(SRAM_NAME).v
+	iverilog -g2012 -o $(FOURSTATE_DIR)/sim -DFUNCTIONAL '-DUNIT_DELAY=#0.1' -s fourstate_reset_tb \
+	  scripts/fourstate_reset_tb.v $(FOURSTATE_NETLIST) $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v \
+	  $(FOURSTATE_DIR)/$(SRAM_NAME).v > $(FOURSTATE_DIR)/build.log 2>&1 || { tail -n 20 $(FOURSTATE_DIR)/build.log; exit 1; }
+	timeout 900 vvp -n $(FOURSTATE_DIR)/sim > $(FOURSTATE_DIR)/run.log 2>&1 || { tail -n 20 $(FOURSTATE_DIR)/run.log; exit 1; }
+	@grep '^FOURSTATE' $(FOURSTATE_DIR)/run.log
+	@grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/run.log
+
 # MODELS
 # The Murphi models of the sequencer's stall and skid and of the FIFO's
 # pointer and reset protocol. Outside CI.

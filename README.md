@@ -20,6 +20,7 @@ The design is **not signed off**. The full-size RTL, bench, models, constraints 
 | port throughput | at least 1,900 words per 1,000 link cycles | 2,000 | bench `workload`, `bench_port_words_per_kcycle` |
 | rate switch under load | no word lost, duplicated or reordered | passes | bench `rate_switch` |
 | bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
+| four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist | `make fourstate`, runs/fourstate_reset.rst |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 | starting utilization | 46% | 46.1% | `scripts/check_floorplan.tcl` |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
@@ -33,7 +34,7 @@ The design is **not signed off**. The full-size RTL, bench, models, constraints 
 
 Figures that rest on the SRAMs' timing are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, in the order they are worked: clock trees, routing and GDS, the whole sign-off run in every mode, the scan shift simulation, the clock and Gray skew scripts, coverage, and the four-state reset simulation.
+Open items, in the order they are worked: clock trees, routing and GDS, the whole sign-off run in every mode, the scan shift simulation, the clock and Gray skew scripts, coverage, and the four-state reset simulation on the final netlist.
 
 ## Using the repository
 
@@ -52,6 +53,7 @@ Other targets:
 | `make synth` / `floorplan` / `pdn` / `global-place` / `place` | the flow stage by stage, into `build/frostfish_evr/` |
 | `make bench` | the bench on the RTL through the sign-off |
 | `make model` | the two Murphi models (outside CI) |
+| `make fourstate` | the four-state reset simulation in Icarus |
 | `make image` | the placement picture |
 
 `NUM_THREADS` sets the thread count of each tool (4 by default). A stage runs again only when the content of its inputs changes.
