@@ -20,6 +20,7 @@ The design is **not signed off**. The full-size RTL, bench, models, constraints 
 | port throughput | at least 1,900 words per 1,000 link cycles | 2,000 | bench `workload`, `bench_port_words_per_kcycle` |
 | rate switch under load | no word lost, duplicated or reordered | passes | bench `rate_switch` |
 | bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
+| coverage of the RTL | 90% of lines and branches | 99.9% lines, 99.4% branches | `signoff run --only coverage`, commit 2ef5425 |
 | four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist | `make fourstate`, runs/fourstate_reset.rst |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 | starting utilization | 46% | 46.1% | `scripts/check_floorplan.tcl` |
@@ -34,7 +35,7 @@ The design is **not signed off**. The full-size RTL, bench, models, constraints 
 
 Figures that rest on the SRAMs' timing are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, in the order they are worked: clock trees, routing and GDS, the whole sign-off run in every mode, the scan shift simulation, the clock and Gray skew scripts, coverage, and the four-state reset simulation on the final netlist.
+Open items, in the order they are worked: clock trees, routing and GDS, the whole sign-off run in every mode, the scan shift simulation, the clock and Gray skew scripts, and the four-state reset simulation on the final netlist.
 
 ## Using the repository
 
@@ -44,7 +45,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off's function checks (`signoff run signoff/frostfish_evr.toml --only lock,design,bench,mutants`), then the flow through global placement, the constraint, macro and grid checks in all three modes, the floorplan and scan targets check, and `signoff run --early` on the placed database.
+It runs the sign-off's function checks (`signoff run signoff/frostfish_evr.toml --only lock,design,bench,coverage,mutants`), then the flow through global placement, the constraint, macro and grid checks in all three modes, the floorplan and scan targets check, and `signoff run --early` on the placed database.
 
 Other targets:
 
