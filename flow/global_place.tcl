@@ -37,6 +37,58 @@ foreach port {test_mode scan_en} {
 foreach inst $clock_cells { $inst setDoNotTouch 1 }
 connect_supplies
 
+# CHANNEL BLOCKAGES
+# The channels between the SRAMs carry the write and read buses of the field
+# and have little routing room of their own. Left open, the placer filled them
+# with logic that global routing could then not leave. Soft blockages keep
+# global placement out of every gap between two macros of a row and out of
+# the channel between the rows; repair buffers may still go there.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set channels {}
+foreach a $sram_boxes {
+  lassign $a ax0 ay0 ax1 ay1
+  set nearest {}
+  foreach b $sram_boxes {
+    lassign $b bx0 by0 bx1 by1
+    if {$bx0 > $ax1 && $by0 < $ay1 && $by1 > $ay0 && ($nearest eq "" || $bx0 < [lindex $nearest 0])} {
+      set nearest $b
+    }
+  }
+  if {$nearest ne ""} {
+    lassign $nearest bx0 by0 bx1 by1
+    lappend channels [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+  }
+}
+
+# The row channel spans the field, so that it also covers the crossings with
+# the column channels.
+set lower_top {}
+set upper_bottom {}
+set field_x0 {}
+set field_x1 {}
+set lowest [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]]
+foreach box $sram_boxes {
+  lassign $box x0 y0 x1 y1
+  lappend field_x0 $x0
+  lappend field_x1 $x1
+  if {$y0 == $lowest} { lappend lower_top $y1 } else { lappend upper_bottom $y0 }
+}
+if {[llength $upper_bottom]} {
+  lappend channels [list [tcl::mathfunc::min {*}$field_x0] [tcl::mathfunc::max {*}$lower_top] \
+    [tcl::mathfunc::max {*}$field_x1] [tcl::mathfunc::min {*}$upper_bottom]]
+}
+foreach channel $channels {
+  set blockage [odb::dbBlockage_create $block {*}$channel]
+  $blockage setSoft
+}
+puts "soft blockages over [llength $channels] channels between SRAMs"
+
 # GLOBAL PLACEMENT
 # The result is legalized at once, so that the checks CI runs on this stage
 # see cells on their rows and out of the keep-outs.

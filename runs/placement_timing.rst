@@ -109,6 +109,40 @@ takes its share of the margin.
      - +0.001 / 0
      - +0.156 / 0
      - 25,391
+   * - P8
+     - 2ef5425, channel blockages
+     - -0.141 / -0.54
+     - +0.164 / 0
+     - 25,391
+
+Channel blockages (run P8)
+--------------------------
+
+A first global route of P6's placement did not converge: the placer had
+filled the channels between the SRAMs with logic, and 243 nets found no room
+there (``runs/backend_first_pass.rst``). P8 adds soft placement blockages over
+every gap between two macros of a row and over the channel between the rows
+(``flow/global_place.tcl``). Setup at placement stays within the target::
+
+    clock         wns_ns     tns_ns   failing  worst path
+    core_clk      -0.141     -0.538        12  u_channel1.u_encoder.busy_select_reg/Q -> arr1_stall_reg/D, 20 cells
+    link_clk       0.164      0.000         0  committed[14]_reg/Q -> u_merger.stage_single[0]_reg/D, 16 cells
+
+A global route of P8's placement in a scratch session, with layer
+adjustments of 0.2 on met1 to met4 and 30 congestion passes (11 minutes on 6
+threads), left 60 overflow, against 6,141 for P6 with the same adjustment and
+three passes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            913696        186817           20.45%             1 /  0 / 21
+    met2            833237        190388           22.85%             0 /  1 /  9
+    met3            631386        139660           22.12%             1 /  0 / 27
+    met4            389965         34083            8.74%             0 /  1 /  3
+    Total          2768284        550948           19.90%             2 /  2 / 60
+
+That route had no clock tree and no scan chains, so it is a check of the
+placement, not a routed result. met4 carries little, which leaves room for the
+remaining overflow.
 
 Not run at this stage: hold, func_low and scan_shift after placement, and any
 clock tree, so every figure above uses ideal clocks.

@@ -91,3 +91,12 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
      - not run
      - not run
      - 25,391
+   * - P8
+     - this commit
+     - placement, trial global route
+     - -0.141 (core_clk)
+     - -0.54
+     - not run
+     - 60 (no clock tree, no scan)
+     - not run
+     - 25,391
