@@ -5,7 +5,7 @@ One row per run of the flow that decided something. WNS and TNS are setup
 figures in func_high at ss_100C_1v60 with 5% OCV and ideal clocks, in ns,
 for the worst clock. Area is the standard-cell area after placement,
 without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
-``placement_timing.rst`` for P2 to P7.
+``placement_timing.rst`` for P2 to P8, ``backend_first_pass.rst`` for B1.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,7 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
      - not run
      - 25,391
    * - P8
-     - this commit
+     - 2ef5425 RTL, channel blockages
      - placement, trial global route
      - -0.141 (core_clk)
      - -0.54
@@ -100,3 +100,12 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
      - 60 (no clock tree, no scan)
      - not run
      - 25,391
+   * - B1
+     - 0da1ece
+     - clock tree and repair (4_cts), global route not converged
+     - -0.999 (core_clk)
+     - -7.55
+     - +0.050 (scan_shift, ff)
+     - 4,579 after three passes
+     - not run
+     - 

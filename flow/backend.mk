@@ -1,0 +1,126 @@
+# SCAN
+export SCAN_CHAINS ?= 16
+# Height of the bands that a chain walks, in um
+export SCAN_BAND ?= 40
+
+# CLOCK TREE AND REPAIR
+export HOLD_MARGIN_NS ?= 0.05
+BACKEND_THREADS ?= 8
+
+# ROUTING
+export GRT_LAYER_ADJUSTMENT ?= 0.2
+export GRT_ITERATIONS ?= 50
+export GRT_ALLOW_CONGESTION ?= 0
+export DROUTE_END_ITER ?= 64
+
+STAGE_VARS_SCAN := $(MAX_SCAN_CHAIN) $(SCAN_CHAINS) $(SCAN_BAND)
+STAGE_VARS_CTS := $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS)
+BACKEND_SETUP := flow/setup.tcl flow/backend_setup.tcl $(SDC_FILE)
+
+$(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/scan.tcl $(SDC_FILE))
+$(call stamp,cts,$(STAGE_VARS_CTS),$(BUILD)/scan.stamp $(BACKEND_SETUP) flow/cts.tcl flow/cts_repair.tcl flow/cts_hold.tcl)
+$(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTION),$(BUILD)/cts.stamp $(BACKEND_SETUP) flow/global_route.tcl)
+$(call stamp,route,$(DROUTE_END_ITER),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
+$(call stamp,finish,,$(BUILD)/route.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
+
+BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
+
+.PHONY: scan cts global-route route finish gds backend check-clocks report-modes
+
+backend: gds
+
+# SCAN STITCHING
+scan: $(BUILD)/3_scan.odb
+$(BUILD)/3_scan.odb: $(BUILD)/scan.stamp $(BUILD)/3_place.odb
+	$(call run_stage,3_scan,$(BACKEND_OPENROAD) flow/scan.tcl)
+
+# CLOCK TREE
+# The tree, setup repair with both corners loaded, and hold repair one corner
+# and mode at a time (func_high at ff, scan_shift at ss and at ff), each in its
+# own session.
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_1_cts.odb: $(BUILD)/cts.stamp $(BUILD)/3_scan.odb
+	$(call run_stage,4_1_cts,$(BACKEND_OPENROAD) flow/cts.tcl)
+
+$(BUILD)/4_2_cts_setup.odb: $(BUILD)/cts.stamp $(BUILD)/4_1_cts.odb
+	$(call run_stage,4_2_cts_setup,$(BACKEND_OPENROAD) flow/cts_repair.tcl)
+
+$(BUILD)/4_3_cts_hold.odb: $(BUILD)/cts.stamp $(BUILD)/4_2_cts_setup.odb
+	$(call run_stage,4_3_cts_hold,CORNERS=fast SIGNOFF_MODE=func_high HOLD_STAGES="4_2_cts_setup 4_3_cts_hold" $(BACKEND_OPENROAD) flow/cts_hold.tcl)
+
+$(BUILD)/4_4_cts_shift.odb: $(BUILD)/cts.stamp $(BUILD)/4_3_cts_hold.odb
+	$(call run_stage,4_4_cts_shift,CORNERS=slow SIGNOFF_MODE=scan_shift HOLD_STAGES="4_3_cts_hold 4_4_cts_shift" $(BACKEND_OPENROAD) flow/cts_hold.tcl)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp $(BUILD)/4_4_cts_shift.odb
+	$(call run_stage,4_cts,CORNERS=fast SIGNOFF_MODE=scan_shift HOLD_STAGES="4_4_cts_shift 4_cts" $(BACKEND_OPENROAD) flow/cts_hold.tcl)
+
+# ROUTING
+global-route: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp $(BUILD)/4_cts.odb
+	$(call run_stage,5_1_grt,$(BACKEND_OPENROAD) flow/global_route.tcl)
+
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/5_1_grt.odb
+	$(call run_stage,5_route,$(BACKEND_OPENROAD) flow/route.tcl)
+
+# FINISH
+finish: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_route.odb
+	$(call run_stage,6_final,$(BACKEND_OPENROAD) flow/finish.tcl)
+
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/finish.stamp $(BUILD)/6_final.odb
+	$(call run_stage,6_gds,klayout -zz -r flow/stream.py)
+
+# CLOCK CHECKS
+# Skew and insertion of core_clk and link_clk, and the timestamp's Gray bus,
+# in every mode at each corner, one corner a session. CLOCK_STAGE names the
+# database; a limit can be tightened on the command line (CORE_SKEW_NS=...).
+CLOCK_STAGE ?= 6_final
+check-clocks: $(BUILD)/$(CLOCK_STAGE).odb
+	@mkdir -p $(LOGS)
+	@failed=0; \
+	for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    log=$(LOGS)/check_clocks_$${mode}_$$corner.log; \
+	    SIGNOFF_MODE=$$mode CORNERS=$$corner CHECK_STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/check_clocks.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(pass|FAIL|CHECK)' $$log || { tail -n 5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# SCAN SHIFT SIMULATION
+# Every chain of the stage's netlist shifts a random stream in test mode,
+# with the kit's cell models at unit delay; chain lengths come from the scan
+# stage's report. SCAN_LENGTH_OFFSET gives them a wrong length on purpose.
+SCAN_STAGE ?= 6_final
+SCAN_LENGTH_OFFSET ?= 0
+SCAN_SIM := $(BUILD)/scan_sim
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+.PHONY: check-scan
+check-scan: $(BUILD)/$(SCAN_STAGE).odb
+	@mkdir -p $(SCAN_SIM) $(LOGS)
+	NETLIST_DB=$< NETLIST_V=$(SCAN_SIM)/$(SCAN_STAGE).v $(OPENROAD) flow/write_netlist.tcl > $(LOGS)/check_scan.log 2>&1
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb -o $(SCAN_SIM)/scan_shift.vvp \
+	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_STUB) $(SCAN_SIM)/$(SCAN_STAGE).v \
+	  scripts/scan_shift_tb.sv >> $(LOGS)/check_scan.log 2>&1
+	vvp -n $(SCAN_SIM)/scan_shift.vvp \
+	  $$(awk -v offset=$(SCAN_LENGTH_OFFSET) 'NR > 1 && $$1 ~ /^[0-9]+$$/ { printf "+length%d=%d ", $$1, $$3 + offset }' $(REPORTS)/scan_chains.txt) \
+	  > $(SCAN_SIM)/scan_shift.log 2>&1
+	@grep -E '^(pass|FAIL|SCAN)' $(SCAN_SIM)/scan_shift.log
+	@grep -q '^SCAN SHIFT PASS' $(SCAN_SIM)/scan_shift.log
+
+# TIMING BY MODE
+# Setup and hold by clock in every mode at each corner, one session each, as
+# the SDC stands; FLOW_VIEW=1 reads it as the repair stages do.
+REPORT_STAGE ?= 4_cts
+report-modes: $(BUILD)/$(REPORT_STAGE).odb
+	@mkdir -p $(LOGS)
+	@for mode in $(MODES); do \
+	  for corner in slow fast; do \
+	    SIGNOFF_MODE=$$mode CORNERS=$$corner CHECK_STAGE=$(REPORT_STAGE) $(OPENROAD) flow/report_modes.tcl \
+	      > $(LOGS)/report_modes_$${mode}_$$corner.log 2>&1 || { tail -n 5 $(LOGS)/report_modes_$${mode}_$$corner.log; exit 1; }; \
+	    tail -n 9 $(LOGS)/report_modes_$${mode}_$$corner.log; \
+	  done; \
+	done

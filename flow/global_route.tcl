@@ -1,0 +1,36 @@
+source flow/backend_setup.tcl
+load_design 4_cts
+load_built_constraints
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# GLOBAL ROUTE
+# The tree's double-spacing rule is taken off the clock nets: under
+# congestion the router dropped it net by net anyway, and repeated its
+# overflow passes after each.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+set_global_routing_layer_adjustment met1-met4 $::env(GRT_LAYER_ADJUSTMENT)
+
+# GRT_ALLOW_CONGESTION lets a route with overflow through, so that the later
+# stages can be run and inspected; such a database is never signed off.
+set congestion_options [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_options \
+  -congestion_report_file $reports/5_1_congestion.rpt \
+  -verbose
+
+# ANTENNAS
+# Diodes go in now, while a rerouted net costs only a global route. The
+# margin covers the detailed router's longer wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -global_routing
+write_db $build/5_1_grt.odb
+
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+report_design_area

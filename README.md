@@ -10,7 +10,7 @@ Placement of run P7 (commit 2ef5425, `make place`; runs/placement_timing.rst): t
 
 ## Status
 
-The design is **not signed off**. The full-size RTL, bench, models, constraints and the flow through placement are in; clock tree, routing and the whole sign-off run are not yet done.
+The design is **not signed off**. The full-size RTL, bench, models, constraints and the flow through placement are in. The back end has a first pass through scan stitching and the clock trees; global routing does not converge yet, so there is no routed layout, GDS or whole sign-off run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -26,16 +26,17 @@ The design is **not signed off**. The full-size RTL, bench, models, constraints 
 | starting utilization | 46% | 46.1% | `scripts/check_floorplan.tcl` |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
 | placed setup slack, func_high, ss 1.60 V 100 C, 5% OCV, ideal clocks | at least -0.55 ns at placement | core_clk +0.001, link_clk +0.156, others +4.3 or more | run P7, commit 2ef5425 |
-| hold, both corners, all modes | 0 | not run | |
-| core_clk skew / insertion | 0.6 / 3.5 ns | not run (no clock tree yet) | |
-| link_clk skew / insertion | 0.6 / 3.0 ns | not run | |
-| Gray bus skew | 2 ns | bounded by a 2.0 ns set_max_delay; not measured | |
+| hold, both corners, all modes | 0 | worst +0.050 ns after the first tree (scan_shift, ff), placement parasitics | runs/backend_first_pass.rst |
+| core_clk skew / insertion at ss | 0.6 / 3.5 ns | 0.66 / 5.83 ns from fast_clk, 8.62 ns from ref_clk: missed | first tree, `make check-clocks`, runs/backend_first_pass.rst |
+| link_clk skew / insertion at ss | 0.6 / 3.0 ns | 0.39 / 4.80 ns: insertion missed | first tree, runs/backend_first_pass.rst |
+| Gray bus skew | 2 ns | 1.17 ns at ss (1.44 ns in func_low) | first tree, `make check-clocks` |
+| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 745 flops; shift simulation passes through all 16 | `make check-scan`, runs/backend_first_pass.rst |
 | static IR drop | 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 Figures that rest on the SRAMs' timing are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, in the order they are worked: clock trees, routing and GDS, the whole sign-off run in every mode, the scan shift simulation, the clock and Gray skew scripts, and the four-state reset simulation on the final netlist.
+Open items, in the order they are worked: clock insertion (hand-placed trunks), a converged global route, detailed routing and GDS, the whole sign-off run in every mode, and the four-state reset simulation on the final netlist.
 
 ## Using the repository
 
@@ -55,6 +56,8 @@ Other targets:
 | `make bench` | the bench on the RTL through the sign-off |
 | `make model` | the two Murphi models (outside CI) |
 | `make fourstate` | the four-state reset simulation in Icarus |
+| `make scan` / `cts` / `global-route` / `route` / `finish` | the back end, first pass (not converged) |
+| `make check-clocks` / `check-scan` | clock skew and insertion per corner, Gray-bus skew; scan chains and shift simulation |
 | `make image` | the placement picture |
 
 `NUM_THREADS` sets the thread count of each tool (4 by default). A stage runs again only when the content of its inputs changes.
