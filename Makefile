@@ -62,7 +62,7 @@ STAGE_VARS_SYNTH := SLOTS=$(SLOTS) ABC_DELAY_PS=$(ABC_DELAY_PS) DONT_USE=$(DONT_
 STAGE_VARS_FLOOR := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(SOUTH_BAND) $(SRAM_CHANNEL) \
   $(MACRO_HALO) $(MACRO_GRID_PITCH) $(MACRO_GRID_OFFSET) $(MAX_SCAN_CHAIN)
 STAGE_VARS_PDN := $(STRAP_WIDTH) $(STRAP_PITCH)
-STAGE_VARS_GLOBAL := $(PLACE_DENSITY)
+STAGE_VARS_GLOBAL := $(PLACE_DENSITY) $(PLACE_ROUTABILITY)
 STAGE_VARS_PLACE := $(SETUP_MARGIN_NS)
 
 $(call stamp,views,$(STAGE_VARS_VIEWS),flow/sram_views.tcl $(SRAM_LEF) $(SRAM_LIB) $(SRAM_VERILOG))
@@ -208,9 +208,30 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci-function
+	$(MAKE) --no-print-directory ci-mutants
 	$(MAKE) --no-print-directory ci-flow NUM_THREADS=8
+
+# signoff 1.6d's mutant runner writes a small script for each bench run and
+# executes it at once from parallel threads; once in CI the kernel refused it
+# with ETXTBSY ("Text file busy"), a race inside the tool, and the check
+# ended in ERROR before any mutant ran. Only that message earns one repeat of
+# the same check; any other outcome stands as the first run gave it.
+.PHONY: ci-mutants
+ci-mutants:
+	@mkdir -p build/signoff
+	@signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/ci-mutants 2>&1 | tee build/signoff/ci-mutants.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && grep -q 'Text file busy' build/signoff/ci-mutants.log; then \
+	  echo "ci-mutants: the tool could not start its own run script (Text file busy); repeating the check once"; \
+	  signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/ci-mutants; \
+	else \
+	  exit $$status; \
+	fi
 
 # BACK END
 # Clock tree, routing and finish stages.
 -include flow/backend.mk
+
+# SIGN-OFF AND HAND-OFF
+-include flow/signoff.mk

@@ -124,11 +124,33 @@ set_output_delay {*}$ring -max $ring_budget [get_ports {ring_out_data* ring_out_
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data* ring_out_valid}]
 
 # SCAN PORTS
-set scan [at_mean_arrival scan_clk]
-set_input_delay {*}$scan -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$scan -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$scan -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
+# In scan shift every chain shifts on scan_clk, with the scan ports' 10 ns.
+# In the functional modes scan_en keeps every flop on its functional input,
+# and each scan port is a plain pin of its own chain's domain: scan_in reaches
+# the chain's first scan input, whose Liberty check does not depend on the
+# enable, and scan_out shows the chain's last flop. There each is timed against
+# that domain's clock over the whole cycle, so that no crossing to scan_clk is
+# made up for a path that carries nothing in use. The chains per domain are
+# the scan stage's plan (SCAN_DOMAIN_CHAINS in flow/backend.mk, in this
+# order), which the stage enforces.
+if {$mode eq "scan_shift"} {
+  set scan [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan -max 10.0 [get_ports scan_in*]
+  set_input_delay {*}$scan -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$scan -max 10.0 [get_ports scan_out*]
+  set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
+} else {
+  set chain 0
+  foreach {domain count} [list core_clk 13 link_clk 1 ref_clk 1 ring_clk 1] {
+    set budget [at_mean_arrival $domain]
+    for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
+      set_input_delay {*}$budget -max 0.0 [get_ports "scan_in\[$chain\]"]
+      set_input_delay {*}$budget -min 0.0 [get_ports "scan_in\[$chain\]"]
+      set_output_delay {*}$budget -max 0.0 [get_ports "scan_out\[$chain\]"]
+      set_output_delay {*}$budget -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
+  }
+}
 
 # ASYNCHRONOUS RESETS
 # Each reset pin is asserted asynchronously and released through a

@@ -216,12 +216,18 @@ Clocks, reset and test (west edge)
    * - ``scan_in``
      - in
      - 16
-     - scan chain inputs, 10 ns after scan_clk
+     - scan chain inputs, 10 ns after scan_clk in scan shift
    * - ``scan_out``
      - out
      - 16
-     - scan chain outputs, 10 ns before scan_clk; low in the RTL, driven by
-       the chains once they are stitched
+     - scan chain outputs, 10 ns before scan_clk in scan shift; low in the
+       RTL, driven by the chains once they are stitched
+
+Chains 0 to 12 hold the core_clk flops, chain 13 the link domain's, chain 14
+the ref domain's and chain 15 the ring domain's. In the functional modes
+``scan_en`` is low, ``scan_in`` is ignored and ``scan_out`` follows the last
+flop of its chain; the constraints time each such port against its chain's
+own clock over the whole cycle.
 
 Every reset is active low, asserted asynchronously and released through a
 synchronizer of its own domain.

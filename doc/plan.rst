@@ -151,7 +151,8 @@ core_clk sinks, and ``arr_clk`` is one of its leaves.
    * - core_clk
      - 0.6 ns
      - 3.5 ns
-     - fast_clk and ref_clk pins (scan_clk in scan shift)
+     - the clock gate of fast_clk or ref_clk (scan_clk in scan shift), at the
+       selection's input
    * - link_clk
      - 0.6 ns
      - 3.0 ns

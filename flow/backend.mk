@@ -1,10 +1,21 @@
 # SCAN
 export SCAN_CHAINS ?= 16
+# Chains per clock domain, in scan port order. The SDC times the functional
+# modes' scan ports by this plan. The core domain's 10,000 or so flops take
+# thirteen chains of about 750.
+export SCAN_DOMAIN_CHAINS ?= core_clk 13 link_clk 1 ref_clk 1 ring_clk 1
 # Height of the bands that a chain walks, in um
 export SCAN_BAND ?= 40
 
 # CLOCK TREE AND REPAIR
 export HOLD_MARGIN_NS ?= 0.05
+export CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE ?= 20
+export CTS_CLUSTER_DIAMETER ?= 50
+# Distance between buffers on the tree's long branches, in um; 0 leaves it
+# to the tree builder
+export CTS_BUFFER_DISTANCE ?= 0
+export CTS_EXTRA ?=
 BACKEND_THREADS ?= 8
 
 # ROUTING
@@ -13,8 +24,8 @@ export GRT_ITERATIONS ?= 50
 export GRT_ALLOW_CONGESTION ?= 0
 export DROUTE_END_ITER ?= 64
 
-STAGE_VARS_SCAN := $(MAX_SCAN_CHAIN) $(SCAN_CHAINS) $(SCAN_BAND)
-STAGE_VARS_CTS := $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS)
+STAGE_VARS_SCAN := $(MAX_SCAN_CHAIN) $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_DOMAIN_CHAINS)
+STAGE_VARS_CTS := $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_EXTRA)
 BACKEND_SETUP := flow/setup.tcl flow/backend_setup.tcl $(SDC_FILE)
 
 $(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/scan.tcl $(SDC_FILE))
@@ -35,7 +46,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/scan.stamp $(BUILD)/3_place.odb
 	$(call run_stage,3_scan,$(BACKEND_OPENROAD) flow/scan.tcl)
 
 # CLOCK TREE
-# The tree, setup repair with both corners loaded, and hold repair one corner
+# The tree, setup repair at the slow corner, and hold repair one corner
 # and mode at a time (func_high at ff, scan_shift at ss and at ff), each in its
 # own session.
 cts: $(BUILD)/4_cts.odb
@@ -43,7 +54,7 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/cts.stamp $(BUILD)/3_scan.odb
 	$(call run_stage,4_1_cts,$(BACKEND_OPENROAD) flow/cts.tcl)
 
 $(BUILD)/4_2_cts_setup.odb: $(BUILD)/cts.stamp $(BUILD)/4_1_cts.odb
-	$(call run_stage,4_2_cts_setup,$(BACKEND_OPENROAD) flow/cts_repair.tcl)
+	$(call run_stage,4_2_cts_setup,CORNERS=slow $(BACKEND_OPENROAD) flow/cts_repair.tcl)
 
 $(BUILD)/4_3_cts_hold.odb: $(BUILD)/cts.stamp $(BUILD)/4_2_cts_setup.odb
 	$(call run_stage,4_3_cts_hold,CORNERS=fast SIGNOFF_MODE=func_high HOLD_STAGES="4_2_cts_setup 4_3_cts_hold" $(BACKEND_OPENROAD) flow/cts_hold.tcl)
@@ -81,7 +92,7 @@ check-clocks: $(BUILD)/$(CLOCK_STAGE).odb
 	@mkdir -p $(LOGS)
 	@failed=0; \
 	for mode in $(MODES); do \
-	  for corner in slow fast; do \
+	  for corner in slow typical fast; do \
 	    log=$(LOGS)/check_clocks_$${mode}_$$corner.log; \
 	    SIGNOFF_MODE=$$mode CORNERS=$$corner CHECK_STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/check_clocks.tcl > $$log 2>&1 || failed=1; \
 	    grep -E '^(pass|FAIL|CHECK)' $$log || { tail -n 5 $$log; failed=1; }; \

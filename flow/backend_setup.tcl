@@ -13,7 +13,7 @@ rename read_liberty_by_corner read_liberty
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner [expr {$corner eq "slow" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
+  read_liberty -corner $corner [dict get [list slow $::env(LIB_SLOW) typical $::env(LIB_TYPICAL) fast $::env(LIB_FAST)] $corner]
   read_liberty -corner $corner $::env(SRAM_LIB_RUN)
 }
 
@@ -26,9 +26,4 @@ proc load_built_constraints {} {
   set ::clock_tree_built 1
   load_constraints
   unset_case_analysis [get_ports scan_en]
-
-  # With scan_en free the scan ports meet the functional clocks, which they
-  # never do in scan shift. Their own paths are timed in that mode.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
 }

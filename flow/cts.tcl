@@ -30,6 +30,59 @@ foreach port {fast_clk ref_clk link_clk ring_clk scan_clk} {
   $buffer setPlacementStatus PLACED
 }
 
+# LINK_CLK TEST MUX
+# The link domain's test multiplexer stands beside the link_clk pin, and a
+# clkbuf_16 beside it drives the wire to the tree, which the mux2 cannot.
+set link_mux [$block findInst u_clock_control.u_link_test_mux.u_cell]
+set pin_buffer [$block findInst link_clk_pin_buffer]
+lassign [$pin_buffer getLocation] x y
+$link_mux setLocation [expr {$x + 10000}] $y
+$link_mux setPlacementStatus PLACED
+set mux_net [[$link_mux findITerm X] getNet]
+set driven [odb::dbNet_create $block [$mux_net getName]_root]
+foreach load [$mux_net getITerms] {
+  if {[$load isOutputSignal]} continue
+  set inst [$load getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $load disconnect
+  $load connect $driven
+  $inst setDoNotTouch $kept
+}
+set root_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] link_root_buffer]
+[$root_buffer findITerm A] connect $mux_net
+[$root_buffer findITerm X] connect $driven
+$root_buffer setLocation [expr {$x + 20000}] $y
+$root_buffer setPlacementStatus PLACED
+
+# CLOCK SELECTION
+# The three gates, the OR3 and the selection's own flops move to the centre of
+# the core_clk sinks, kept inside the south band, so that the tree starts
+# where its sinks are balanced. The source clocks come to them from the west
+# pins on their own trees.
+set root_net [[[$block findInst u_clock_control.u_core_root.u_cell] findITerm X] getNet]
+set sum_x 0
+set sum_y 0
+set sinks 0
+foreach term [$root_net getITerms] {
+  if {[$term isOutputSignal]} continue
+  lassign [[$term getInst] getLocation] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  incr sinks
+}
+set band_top [expr {round(($::env(CORE_MARGIN_Y) + $::env(SOUTH_BAND) - 30) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set center_x [expr {$sum_x / $sinks}]
+set center_y [expr {min($sum_y / $sinks, $band_top)}]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "u_clock_control.*" $name] || [regexp {test_mux|arr_clk_buffer} $name]} continue
+  $inst setLocation $center_x $center_y
+  incr moved
+}
+puts [format "clock selection: %d cells moved to (%.1f, %.1f), the centre of %d core_clk sinks" $moved [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}] $sinks]
+
 # The arr_clk buffer drives the forwarded clock's pin and stands beside it,
 # or its wire to the pin slows the edge that the array ports count from.
 set forward [$block findInst u_clock_control.u_arr_clk_buffer.u_cell]
@@ -52,11 +105,14 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+if {$::env(CTS_BUFFER_DISTANCE) > 0} { lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) }
+if {$::env(CTS_EXTRA) ne ""} { lappend tree_options {*}$::env(CTS_EXTRA) }
 clock_tree_synthesis \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
-  -balance_levels \
+  {*}$tree_options \
   -repair_clock_nets
 
 # FORWARDED CLOCK

@@ -16,7 +16,9 @@ report_wns -digits 3
 report_worst_slack -min -digits 3
 
 # SETUP REPAIR
-# Both corners are loaded, and the moves are those of the placement stage.
+# The slow corner alone, with the placement stage's moves. With both corners
+# loaded a generated clock's latency mixes them, and repair chased misses of
+# 1.8 ns where the slow corner read 0.16 ns.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "unbuffer,sizeup,swap,clone"
 detailed_placement
 optimize_mirroring

@@ -92,7 +92,10 @@ puts "soft blockages over [llength $channels] channels between SRAMs"
 # GLOBAL PLACEMENT
 # The result is legalized at once, so that the checks CI runs on this stage
 # see cells on their rows and out of the keep-outs.
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+# Routability-driven placement, where set, inflates cells in the places that
+# the router's estimate finds crowded.
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -skip_io
 detailed_placement
 estimate_parasitics -placement
 report_design_area

@@ -2,9 +2,8 @@ source flow/backend_setup.tcl
 load_design 5_1_grt
 
 # DETAILED ROUTE
+# The routing layers are those that load_design sets, met1 to met4.
 detailed_route \
-  -bottom_routing_layer met1 \
-  -top_routing_layer met4 \
   -output_drc $reports/5_route_drc.rpt \
   -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1

@@ -22,27 +22,42 @@ foreach inst [$block getInsts] {
   if {$clock_net eq "NULL"} { error "scan flop [$inst getName] has no clock" }
   lappend members([$clock_net getName]) $inst
 }
-set domains [lsort [array names members]]
+# The domain is named by the cell that drives its clock net: the core_clk OR3
+# or a test multiplexer.
+set plan $::env(SCAN_DOMAIN_CHAINS)
+array set domain_of {
+  u_clock_control.u_core_root.u_cell core_clk
+  u_clock_control.u_link_test_mux.u_cell link_clk
+  u_clock_control.u_ref_test_mux.u_cell ref_clk
+  u_clock_control.u_ring_test_mux.u_cell ring_clk
+}
+array set by_domain {}
+foreach net_name [array names members] {
+  set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  set name [$driver getName]
+  if {![info exists domain_of($name)]} { error "scan flops on clock net $net_name, driven by $name, which is no domain of the plan" }
+  set by_domain($domain_of($name)) $members($net_name)
+}
 
 # CHAINS PER DOMAIN
-# Each domain gets the fewest chains that keep it under the length limit, and
-# the spare scan ports go one at a time to the domain with the longest chains.
+# The plan gives each domain its number of chains, in port order; the SDC
+# times the scan ports of the functional modes by the same plan. The stage
+# stops if the plan leaves a domain out, or a chain over the length limit.
 set total 0
-foreach domain $domains {
-  set chains($domain) [expr {([llength $members($domain)] + $max_length - 1) / $max_length}]
-  incr total $chains($domain)
+set domains {}
+foreach {domain count} $plan {
+  if {![info exists by_domain($domain)]} { error "the scan plan names $domain, which has no scan flops" }
+  set flops [llength $by_domain($domain)]
+  if {($flops + $count - 1) / $count > $max_length} { error "$domain: $flops flops in $count chains exceed $max_length a chain" }
+  set chains($domain) $count
+  set members($domain) $by_domain($domain)
+  lappend domains $domain
+  incr total $count
 }
-if {$total > $chain_count} { error "$total chains needed, $chain_count scan ports" }
-while {$total < $chain_count} {
-  set longest [lindex $domains 0]
-  foreach domain $domains {
-    if {[llength $members($domain)] / double($chains($domain)) > [llength $members($longest)] / double($chains($longest))} {
-      set longest $domain
-    }
-  }
-  incr chains($longest)
-  incr total
+foreach domain [array names by_domain] {
+  if {$domain ni $domains} { error "$domain has scan flops and no chain in the plan" }
 }
+if {$total != $chain_count} { error "the scan plan makes $total chains, $chain_count scan ports" }
 
 # ORDER BY LOCATION
 # A domain is cut into upright strips of equal flop count, one per chain. Each

@@ -28,6 +28,11 @@ export STRAP_WIDTH ?= 1.6
 export STRAP_PITCH ?= 27.2
 
 # PLACEMENT
-export PLACE_DENSITY ?= 0.62
+# At a density of 0.62 the two channels' logic packed into two blobs whose
+# centres global routing could not clear after the tree. At 0.45 it routed
+# with no overflow in 31 passes, faster than 0.50 with routability-driven
+# placement (48 passes).
+export PLACE_DENSITY ?= 0.45
+export PLACE_ROUTABILITY ?= 0
 export MAX_SCAN_CHAIN ?= 1000
 export SETUP_MARGIN_NS ?= 0.0

@@ -77,8 +77,15 @@ proc measure {clock} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Insertion counts from where the specification puts its start: for core_clk
+# the input of the selection that the mode uses (the clock gate of that
+# source, at the centre of the sinks), for link_clk its pin. The latency from
+# the pin to the gate is reported beside it.
 set source(core_clk) [dict get {func_high fast_clk func_low ref_clk scan_shift scan_clk} $mode]
 set source(link_clk) link_clk
+set gate [dict get {func_high u_gate_fast func_low u_gate_ref scan_shift u_gate_scan} $mode]
+set start_pin(core_clk) [get_pins u_clock_control.$gate.u_cell/CLK]
+set start_pin(link_clk) ""
 set report [open $reports/clocks_${stage}_${mode}_$corner.txt w]
 foreach clock {core_clk link_clk} {
   if {$mode eq "scan_shift" && $clock eq "link_clk"} continue
@@ -92,15 +99,29 @@ foreach clock {core_clk link_clk} {
   set earliest [lindex $by_middle 0]
   set latest [lindex $by_middle end]
   set skew [expr {[lindex $latest 3] - [lindex $earliest 3]}]
-  set insertion [lindex [lsort -real -index 1 $registers] end 1]
+  set latest_late [lindex [lsort -real -index 1 $registers] end 1]
+  if {$start_pin($clock) eq ""} {
+    set start 0.0
+    set start_name "pin $source($clock)"
+  } else {
+    set start [arrival $start_pin($clock) $source($clock) max clock]
+    if {$start eq ""} {
+      judge 0 "$clock: no arrival of $source($clock) at [get_full_name $start_pin($clock)]"
+      continue
+    }
+    set start_name [get_full_name $start_pin($clock)]
+  }
+  set insertion [expr {$latest_late - $start}]
   puts $report [format "%s from %s: %d registers, latency %.3f to %.3f ns midway between early and late, latest late arrival %.3f ns" \
-    $clock $source($clock) [llength $registers] [lindex $earliest 3] [lindex $latest 3] $insertion]
+    $clock $source($clock) [llength $registers] [lindex $earliest 3] [lindex $latest 3] $latest_late]
+  puts $report [format "  insertion from %s (late arrival %.3f ns): %.3f ns" $start_name $start $insertion]
   puts $report "  earliest [lindex $earliest 2], latest [lindex $latest 2]"
   foreach entry $macros {
     puts $report [format "  macro %-50s %.3f %.3f" [lindex $entry 2] [lindex $entry 0] [lindex $entry 1]]
   }
   judge [expr {$skew <= $skew_limit}] [format "%s skew %.3f ns, at most %.3f" $clock $skew $skew_limit]
-  judge [expr {$insertion <= $insertion_limit}] [format "%s insertion %.3f ns from %s, at most %.3f" $clock $insertion $source($clock) $insertion_limit]
+  judge [expr {$insertion <= $insertion_limit}] [format "%s insertion %.3f ns from %s, at most %.3f (%.3f ns from pin %s)" \
+    $clock $insertion $start_name $insertion_limit $latest_late $source($clock)]
 }
 
 # GRAY BUS

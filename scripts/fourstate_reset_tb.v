@@ -73,12 +73,15 @@ module fourstate_reset_tb;
   // A pull every link cycle, so that the pull pipeline runs from reset.
   always @(negedge link_clk) csi_pull <= 1'b1;
 
+  // scan_out is left out: in the functional modes it shows the last flop of
+  // its chain, which may be a data register without reset, and it carries
+  // meaning only in scan shift.
   task check_known;
     input [255:0] phase;
     begin
       checks = checks + 1;
       if (^{arr_clk, arr0_row_addr, arr1_row_addr, arr0_row_req, arr1_row_req, arr0_stall, arr1_stall,
-            csi_valid, csi_data, ring_out_valid, ring_out_data, scan_out} === 1'bx) begin
+            csi_valid, csi_data, ring_out_valid, ring_out_data} === 1'bx) begin
         failures = failures + 1;
         if (failures <= 5)
           $display("FOURSTATE FAIL %0s at %0t: arr_clk=%b row_req=%b%b stall=%b%b row_addr=%h %h csi_valid=%b ring_out_valid=%b csi_data=%h",
