@@ -31,7 +31,8 @@ and north.
      - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
 
 Signal pins are on met2 and met3, and the block routes signals on met1 to met4
-only, so met5 is free above it except for its own supply straps.
+only. Its own supply straps run on met5 at a 27.2 um pitch over the whole
+block, so the chip routes nothing across it on met5.
 The supplies ``VPWR`` and ``VGND`` are met5 pins on the west and east edges.
 The block's share of static drop is the whole 2% per rail, so the chip grid
 must hold its own drop to the pins apart from this budget.
@@ -61,5 +62,8 @@ Obligations of the neighbours
 Views
 -----
 
-GDS, LEF, Liberty per mode, the netlist and SPEF are built by the flow once the
-layout is routed; they are not yet handed off.
+``make handoff`` writes the GDS, the LEF abstract, a Liberty model for each
+mode and corner, the netlists, DEF, SPEF and the SDC from the routed database
+into ``build/frostfish_evr/handoff/``. The hand-off note (``doc/handoff.rst``)
+says what each view holds and leaves out. The abstract covers met5 over the
+whole block, whose power straps run there.

@@ -83,6 +83,18 @@ channel's input register and skid, which do not grow with SLOTS, so the
 planned size is corrected to about 25,000 cells after synthesis.
 Nothing was added or cut to reach a size.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2ef5425: ``rtl/`` has not changed since, and the
+first routed pass called for no RTL change (``runs/backend_second_pass.rst``).
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
+
+At freeze the 46% starting utilization gives a core of 3,695.18 x 1,691.84 um
+and a die of 3,715.42 x 1,713.60 um, with the core 10.12 um in from the west
+and east edges and 10.88 um in from the south and north edges.
+
 Throughput and latency
 ----------------------
 

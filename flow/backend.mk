@@ -19,7 +19,10 @@ export CTS_EXTRA ?=
 BACKEND_THREADS ?= 8
 
 # ROUTING
-export GRT_LAYER_ADJUSTMENT ?= 0.2
+# Capacity held back on met1, met2, met3 and met4. At 0.2 on every layer the
+# detailed router met 55,000 violations after its first pass, most of them
+# met1 shorts.
+export GRT_LAYER_ADJUSTMENT ?= 0.45 0.35 0.10 0.10
 export GRT_ITERATIONS ?= 50
 export GRT_ALLOW_CONGESTION ?= 0
 export DROUTE_END_ITER ?= 64
@@ -68,7 +71,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp $(BUILD)/4_4_cts_shift.odb
 # ROUTING
 global-route: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp $(BUILD)/4_cts.odb
-	$(call run_stage,5_1_grt,$(BACKEND_OPENROAD) flow/global_route.tcl)
+	$(call run_stage,5_1_grt,CORNERS=slow $(BACKEND_OPENROAD) flow/global_route.tcl)
 
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/5_1_grt.odb

@@ -11,7 +11,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
-set_global_routing_layer_adjustment met1-met4 $::env(GRT_LAYER_ADJUSTMENT)
+# Capacity held back on met1 to met4, one value a layer. The lower layers
+# keep more back for the cells' pins and the rails, so that the detailed
+# router meets fewer shorts there.
+foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GRT_ALLOW_CONGESTION lets a route with overflow through, so that the later
 # stages can be run and inspected; such a database is never signed off.

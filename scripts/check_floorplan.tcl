@@ -59,6 +59,7 @@ proc area_of {block} {
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
   }
@@ -286,6 +287,19 @@ proc chain_driver {term} {
   }
   return "NULL"
 }
+# After the tree a register's clock net is a leaf of it. The domain is the
+# net above the tree's buffers and inverters.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
 set chains 0
 set stitched 0
 foreach term [$block getBTerms] {
@@ -298,7 +312,7 @@ foreach term [$block getBTerms] {
   set clocks {}
   while {$inst ne "NULL" && [[$inst getMaster] isSequential] && $length <= $max_chain} {
     incr length
-    set clock_net [[$inst findITerm CLK] getNet]
+    set clock_net [clock_root [[$inst findITerm CLK] getNet]]
     if {$clock_net ne "NULL" && [$clock_net getName] ni $clocks} { lappend clocks [$clock_net getName] }
     set scan_in [$inst findITerm SCD]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} break
@@ -309,7 +323,7 @@ foreach term [$block getBTerms] {
     set inst [expr {$next eq "NULL" ? "NULL" : [$next getInst]}]
   }
   check {$length <= $max_chain} "chain at [$term getName] holds $length flops, at most $max_chain"
-  check {[llength $clocks] <= 1} "chain at [$term getName] stays on one clock net: $clocks"
+  check {[llength $clocks] <= 1} "chain at [$term getName] stays in one clock domain: $clocks"
 }
 check {$chains <= $max_chains} "$chains scan outputs, at most $max_chains"
 if {$stitched == 0} {

@@ -1,0 +1,102 @@
+Back end, second pass
+=====================
+
+This pass took the RTL of commit 2ef5425 (25,391 cells after synthesis)
+through routing to GDS on the flow of commit f2cd2c9 and later. It first
+settled three questions on scratch copies of the build: the placement density
+that lets global routing converge after the tree, the tree builder's settings,
+and why setup repair after the tree reported misses of 2 ns. Timing in this
+record is from OpenSTA in the flow's sessions, with parasitics estimated from
+placement unless it says otherwise. Every figure that involves an SRAM rests
+on its typical view and is an estimate.
+
+Placement density and global routing
+------------------------------------
+
+The first pass (B1) had placed at a density of 0.62 and never finished a
+global route after the tree. Two copies were taken from the same power grid
+through placement, scan, the tree, repair and global routing on 4 threads,
+with the router's stock adjustment of 0.2 on every layer.
+
+.. list-table:: Global route after the tree, 50 passes allowed
+   :header-rows: 1
+
+   * - run
+     - placement
+     - overflow passes to zero
+     - router time
+     - usage met1 / met2 / met3 / met4
+   * - X45
+     - density 0.45
+     - 31
+     - 11 min 47 s
+     - 23.1% / 24.7% / 25.1% / 9.1%
+   * - X50R
+     - density 0.50, routability-driven
+     - 48
+     - 23 min 23 s
+     - 23.6% / 25.3% / 25.3% / 10.3%
+
+Both converged, and the lower density did so in half the time, so the flow
+now places at 0.45. Overall usage is low; the passes are spent on the two
+blobs of crossbar and sequencer logic, which the lower density spreads.
+
+Setup repair after the tree
+---------------------------
+
+In both copies setup repair after the tree started from -2.4 ns and stopped
+at -1.8 to -1.9 ns after 13 minutes, with about 800 endpoints failing. The
+same database read with the slow corner alone gave -0.163 ns at the worst
+endpoint (``u_channel0.u_sequencer.record_time[1][6]_reg/DE``). With both
+corners loaded, the generated clock core_clk takes its latency from both,
+which 'signoff help closing' also warns of. Setup repair now loads the slow
+corner only, and hold repair keeps to one corner a session as before. On the
+flow's own database (run B2 below) repair went from -1.140 ns to -0.038 ns
+(TNS -0.105 ns) in 2 min 16 s.
+
+Clock tree settings
+-------------------
+
+The stage now moves the core_clk selection (its three gates, the OR3 and
+their flops) to the centre of the core_clk sinks, here (1,898, 301) um, and
+puts the link_clk test multiplexer beside its pin with a clkbuf_16 after it.
+On the 0.62 placement with scan, the tree alone (before repair) gave the
+figures below in func_high at ss. Insertion counts from the selection's
+input for core_clk and from the pin for link_clk.
+
+.. list-table:: Tree builder settings, func_high at ss_100C_1v60, 2 threads
+   :header-rows: 1
+
+   * - settings
+     - core_clk skew / insertion (ns)
+     - link_clk skew / insertion (ns)
+     - Gray bus skew (ns)
+   * - stock clusters (20 sinks, 50 um)
+     - 1.164 / 4.871
+     - 1.034 / 5.719
+     - 1.984
+   * - clusters of 30 sinks, 100 um
+     - 1.237 / 5.017
+     - 0.762 / 5.427
+     - 1.582
+   * - 400 um between buffers
+     - 1.188 / 4.900
+     - 1.036 / 5.746
+     - 1.515
+   * - clkbuf_16 only, 30 sinks, 80 um, 600 um
+     - 1.867 / 5.276
+     - 1.122 / 5.514
+     - 1.814
+   * - stock, link mux at its pin with a clkbuf_16
+     - 1.177 / 4.886
+     - 1.034 / 4.874
+     - 1.782
+
+None of the builder's settings brings core_clk near its targets. The path
+to the latest register shows why: below the OR3 there are nine clkbuf_16
+levels of about 0.4 ns each at ss (a root split between macros and registers,
+six levels of the builder's H-tree, a delay buffer and the leaf). The same
+tree built on 4 threads gave 1.145 / 4.969 ns, so the builder's result also
+depends on the thread count, which the flow pins. The placed inverter trunks
+of the plan are still to be built; until then the clock targets at ss stand
+as misses.
