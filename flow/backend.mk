@@ -17,12 +17,14 @@ export CTS_CLUSTER_DIAMETER ?= 50
 export CTS_BUFFER_DISTANCE ?= 0
 export CTS_EXTRA ?=
 BACKEND_THREADS ?= 8
+ROUTE_THREADS ?= 12
 
 # ROUTING
 # Capacity held back on met1, met2, met3 and met4. At 0.2 on every layer the
 # detailed router met 55,000 violations after its first pass, most of them
-# met1 shorts.
-export GRT_LAYER_ADJUSTMENT ?= 0.45 0.35 0.10 0.10
+# met1 shorts; at 0.45 and 0.35 on met1 and met2 global routing kept 228
+# overflow after 50 passes.
+export GRT_LAYER_ADJUSTMENT ?= 0.30 0.25 0.10 0.10
 export GRT_ITERATIONS ?= 50
 export GRT_ALLOW_CONGESTION ?= 0
 export DROUTE_END_ITER ?= 64
@@ -75,7 +77,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp $(BUILD)/4_cts.odb
 
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/5_1_grt.odb
-	$(call run_stage,5_route,$(BACKEND_OPENROAD) flow/route.tcl)
+	$(call run_stage,5_route,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl)
 
 # FINISH
 finish: $(BUILD)/6_final.odb

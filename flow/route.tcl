@@ -3,12 +3,19 @@ load_design 5_1_grt
 
 # DETAILED ROUTE
 # The routing layers are those that load_design sets, met1 to met4.
-detailed_route \
-  -output_drc $reports/5_route_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITER) \
-  -verbose 1
+set route_options [list -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
+detailed_route -output_drc $reports/5_route_drc.rpt {*}$route_options
 
 # ANTENNAS
+# Nets that the router made longer than their global route can break the
+# antenna rule again. They get diodes and a new route, at most three times.
+set round 0
+while {[check_antennas] && $round < 3} {
+  incr round
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  connect_supplies
+  detailed_route -output_drc $reports/5_route_drc_$round.rpt {*}$route_options
+}
 check_antennas -report_file $reports/5_route_antenna.txt
 
 write_db $build/5_route.odb

@@ -100,3 +100,34 @@ tree built on 4 threads gave 1.145 / 4.969 ns, so the builder's result also
 depends on the thread count, which the flow pins. The placed inverter trunks
 of the plan are still to be built; until then the clock targets at ss stand
 as misses.
+
+Global route adjustments
+------------------------
+
+A detailed route of X45, started from its global route at the stock 0.2 on
+every layer, reported after its first pass::
+
+    [INFO DRT-0199]   Number of violations = 55096.
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0      0   8334      0   2611      0   1439      0    159
+    Short                0      5  24008     68   5944      0   3317      3    101
+
+Most of it is met1, which carries the cells' pins and the rails, while met4
+stayed at 9% usage. We stopped it and gave the router per-layer adjustments
+on the flow's own database (run B2), each from the same tree.
+
+.. list-table:: Global route of B2's tree, 50 passes allowed
+   :header-rows: 1
+
+   * - adjustment met1 / met2 / met3 / met4
+     - result
+     - router time
+   * - 0.45 / 0.35 / 0.10 / 0.10
+     - 228 overflow left after 50 passes (177 on met3)
+     - about 50 min, 4 threads
+   * - 0.30 / 0.25 / 0.10 / 0.10
+     - no overflow
+     - 5 min 37 s on 3 threads, 4 min 26 s on 8
+
+The flow now holds back 0.30, 0.25, 0.10 and 0.10. Both thread counts gave
+the same congestion report.
