@@ -131,3 +131,29 @@ on the flow's own database (run B2), each from the same tree.
 
 The flow now holds back 0.30, 0.25, 0.10 and 0.10. Both thread counts gave
 the same congestion report.
+
+Timing at global route
+----------------------
+
+Run B2's tree met setup after repair with placement estimates (-0.038 ns,
+TNS -0.105 ns at ss in func_high). With the global route's parasitics the
+same database read -3.906 ns and -1,020 ns, and -1.094 ns of hold at ss. The
+worst path shows the cause::
+
+    28  0.987  7.746  5.000  18.425 ^ _24489_/X (sky130_fd_sc_hd__mux4_2)
+     2  0.787  1.145  0.871   5.440 ^ clkbuf_3_3_0_core_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+
+Both nets lie along the top of the south band, right under the lower SRAM
+row's write pins (the mux4 net spans x = 971 to 1,663 um at y = 506 to
+536 um, the clock net x = 1,103 to 1,460 um at y = 495 to 552 um), and the
+global route took them round the crowded strip, 0.99 pF and 0.79 pF where the
+placement estimate had about a fifth of that. The clock net alone adds
+1.37 ns to one branch of the tree, which is the hold miss.
+
+The flow has no repair after global routing yet. As a trial, on a copy,
+repair_design and setup repair at ss with the global route's parasitics took
+the database from -3.906 ns to -0.935 ns (TNS -73.4 ns) with 654 buffers
+and 581 resized cells; the changed nets were not routed again. That repair,
+with an incremental global route, is the next step of the flow. The detailed
+route of B2 was not held back for it, so that this pass reaches a GDS and a
+whole sign-off run.

@@ -5,7 +5,8 @@ One row per run of the flow that decided something. WNS and TNS are setup
 figures in func_high at ss_100C_1v60 with 5% OCV and ideal clocks, in ns,
 for the worst clock. Area is the standard-cell area after placement,
 without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
-``placement_timing.rst`` for P2 to P8, ``backend_first_pass.rst`` for B1.
+``placement_timing.rst`` for P2 to P8, ``backend_first_pass.rst`` for B1,
+``backend_second_pass.rst`` for X45, X50R and B2.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,30 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
      - 4,579 after three passes
      - not run
      - 
+   * - X45
+     - 2ef5425 RTL, flow of f2cd2c9 before its tree changes, density 0.45
+     - global route, no overflow; detailed route stopped after one pass
+     - -1.929 (both corners loaded, not comparable)
+     - -95.2
+     - not read
+     - 0 after 31 passes
+     - 55,096 after the first pass
+     - 
+   * - X50R
+     - as X45, density 0.50, routability-driven
+     - global route, no overflow
+     - -1.806 (both corners loaded, not comparable)
+     - -123.7
+     - not read
+     - 0 after 48 passes
+     - not run
+     - 
+   * - B2
+     - 2ef5425 RTL, flow of 5e47a47
+     - see the second pass record
+     - -0.038 after the tree (core_clk); -3.906 at global route
+     - -0.105; -1,020
+     - -1.094 at ss after global route
+     - 0
+     - 51,066 after the first pass, 21,259 after the second
+     - 26,775 cells placed, 48.5% utilization
