@@ -41,7 +41,7 @@ $(call stamp,finish,,$(BUILD)/route.stamp $(BACKEND_SETUP) flow/finish.tcl flow/
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
 
-.PHONY: scan cts global-route route finish gds backend check-clocks report-modes
+.PHONY: scan cts global-route route finish gds backend check-clocks report-modes layout-image
 
 backend: gds
 
@@ -140,3 +140,9 @@ report-modes: $(BUILD)/$(REPORT_STAGE).odb
 	    tail -n 9 $(LOGS)/report_modes_$${mode}_$$corner.log; \
 	  done; \
 	done
+
+# LAYOUT PICTURE
+# met2 to met4 of the final GDS, for the README.
+layout-image: $(BUILD)/6_final.png
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_image.py
+	IMAGE_PNG=$@ klayout -zz -r flow/layout_image.py > $(LOGS)/layout_image.log 2>&1 || { tail -n 20 $(LOGS)/layout_image.log; exit 1; }

@@ -10,7 +10,7 @@ if {[regexp {^[56]_} $stage] && ![file exists $spef]} {
   write_spef $spef
 }
 if {[file exists $spef]} {
-  foreach corner [sta::corners] { read_spef -corner [$corner name] $spef }
+  foreach corner $::corners { read_spef -corner $corner $spef }
 } else {
   estimate_parasitics -placement
 }
