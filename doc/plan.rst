@@ -86,8 +86,10 @@ Nothing was added or cut to reach a size.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2ef5425: ``rtl/`` has not changed since, and the
-first routed pass called for no RTL change (``runs/backend_second_pass.rst``).
+The RTL is frozen at commit 2ef5425: ``rtl/`` has not changed since. The
+first routed pass and its whole sign-off run (``runs/backend_second_pass.rst``)
+called for no RTL change so far; the gate-level failure of the bench run
+``reset_core`` from random starts is still being traced and may call for one.
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
 

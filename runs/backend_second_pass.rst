@@ -157,3 +157,133 @@ and 581 resized cells; the changed nets were not routed again. That repair,
 with an incremental global route, is the next step of the flow. The detailed
 route of B2 was not held back for it, so that this pass reaches a GDS and a
 whole sign-off run.
+
+Routing, finish and GDS (run B2)
+--------------------------------
+
+Global routing of B2 converged with no overflow in 4 min 26 s; antenna repair
+then took five rounds at a 30% margin; the layout holds 16,181 diodes in all,
+most of them from these rounds. Detailed
+routing on 12 threads went from 51,066 violations after its first pass to
+21,259, 19,070, 3,391 and then 280 and 185, and reached zero in its stubborn
+tiles passes. Three rounds of antenna repair after it, each with a new
+detailed route, left four nets, all long met4 wires into SRAM pins: ``din0[19]`` of
+channel 1's bank 3, ``din0[9]`` and ``din0[20]`` of channel 0's banks 3
+and 2, and ``csb1`` of channel 0's bank 0. The whole stage took 6,626 s. Fill, DEF and
+netlist took 21 s and the GDS 20 s (130 MB).
+
+.. list-table:: Run B2, routed
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - signal wire length
+     - 4,518,874 um
+   * - vias
+     - 448,933
+   * - router violations
+     - 0
+   * - antenna nets left
+     - 4 (SRAM pins)
+   * - utilization (cells, taps, macros; fill aside)
+     - 49.1%
+
+The project's own checks on ``6_final``: ``make check-scan`` passes through
+all 16 chains of the final netlist, ``make fourstate`` passes on the final
+netlist (400 checks), ``make check-floorplan`` passes, and ``make handoff``
+writes all 16 views in 5 min 52 s.
+
+Clock trees after routing
+-------------------------
+
+``make check-clocks`` on ``6_final`` with the flow's extraction. Insertion
+counts from the selection's input for core_clk and from the pin for link_clk.
+
+.. list-table:: Routed clock trees, func_high
+   :header-rows: 1
+
+   * - corner
+     - core_clk skew / insertion (ns)
+     - link_clk skew / insertion (ns)
+     - Gray bus skew (ns)
+   * - ss_100C_1v60
+     - 2.718 / 6.549
+     - 2.163 / 5.814
+     - 2.967
+   * - tt_025C_1v80
+     - 1.698 / 3.890
+     - 1.487 / 3.614
+     - 1.846
+   * - ff_n40C_1v95
+     - 1.238 / 2.748
+     - 1.119 / 2.598
+     - 1.347
+
+After the tree, with placement estimates, core_clk had read 1.230 / 4.879 ns
+at ss. Routing doubled the skew: the tree's branches along the top of the
+south band were routed round the crowded strip under the SRAMs' write pins,
+as the global route already showed (0.79 pF on ``clknet_3_3_0``). In
+func_low the Gray bus reads 3.301 ns at ss and 2.045 ns at tt, and in
+scan_shift core_clk reads 6.894 ns of insertion at ss.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/frostfish_evr.toml --record`` on B2's ``6_final.odb``
+and ``6_final.gds``, with the configuration of commit eadc6ab, took 60
+minutes on 15 cores (DRC alone 60 minutes on 2 threads) and ended::
+
+    SIGNOFF FAIL frostfish_evr (not signed off): 22 passed; failed: gatesim,
+    antenna, drc, slack, clocks, electrical, sdc; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+Passed: lock, design, size, structure, bench, coverage, equiv (with
+``scan_en`` and ``test_mode`` at 0), crossings, placement, mutants, power,
+macros, parasitics, corners, ir, rtl, grid, routing, lvs (the SRAMs as black
+boxes), exceptions, constrained and goals. The misses, each now in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst item
+     - cause
+   * - slack
+     - setup -5.466 ns in func_high at ss, 1,612 of 30,864 endpoints; hold
+       -1.525 ns (shift paths into SCD); removal -1.589 ns
+     - the routed tree's skew and the nets that global routing detoured,
+       with no repair after global routing
+   * - clocks
+     - port registers 2.09 ns from the mean core_clk arrival at ss; clock
+       slew 2.13 ns at tt on 51 pins
+     - the same tree branches
+   * - electrical
+     - 9,459 pins over 1 ns of slew at ss; ``_24489_/X`` at 1,061 fF
+     - the same detours
+   * - gatesim
+     - ``reset_core`` fails from random and all-ones starts on both
+       netlists at 120,761.557 ns (channel 1 header row 0, row 13 expected)
+     - not yet found; every other run passes from all four starts
+   * - antenna
+     - 4 nets into SRAM pins on met4, side-area ratio 13,573 against 9,051
+     - diodes after routing did not clear them
+   * - drc
+     - one npc.2 marker at (1356.62, 148.50)
+     - a conb_1 beside another cell after the antenna diodes went in
+   * - sdc
+     - ``scan_in`` and ``scan_out`` in the functional modes had no port
+       budget in the configuration
+     - the configuration now gives [0, 0] ns for them in func_high and
+       func_low
+
+Power on the workload at tt is 173.2 mW, 72.5 mW of it the SRAMs' stated
+4 mW each plus their Liberty power, and static drop is 0.9 mV (0.05%) per
+rail; both are estimates, since the SRAMs have a typical view only. The
+figures went to ``runs/signoff.csv``.
+
+What this run calls for, in order: repair after global routing with an
+incremental route, the placed clock trunks, a look at the SRAM pin strip of
+the south band (the write-pin side of the lower row), the antenna nets into
+SRAM pins, and the ``reset_core`` failure from random starts. None of them is
+an RTL change yet; the last one may become one.

@@ -130,10 +130,10 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
      - 
    * - B2
      - 2ef5425 RTL, flow of 5e47a47
-     - see the second pass record
-     - -0.038 after the tree (core_clk); -3.906 at global route
-     - -0.105; -1,020
-     - -1.094 at ss after global route
+     - GDS and a whole sign-off run (SIGNOFF FAIL, 22 checks pass)
+     - -0.038 after the tree; -3.906 at global route; -5.466 routed (sign-off, func_high, ss)
+     - -0.105; -1,020; -1,550 routed
+     - -1.525 routed (ss); removal -1.589
      - 0
-     - 51,066 after the first pass, 21,259 after the second
-     - 26,775 cells placed, 48.5% utilization
+     - 0 router violations; 1 npc.2 marker in DRC; 4 antenna nets
+     - 51,072 placed instances, 730,090 um2 of cells, 49.1% utilization

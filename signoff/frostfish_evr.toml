@@ -42,6 +42,16 @@ modes = ["scan_shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# SCAN PORTS IN THE FUNCTIONAL MODES
+# The locked scan budgets hold in scan shift. In the functional modes scan_en
+# is low and the SDC times each scan port against its own chain's clock over
+# the whole cycle, with no delay outside.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func_high", "func_low"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # MACROS
 # The flow's run-time copy of the LEF, with antenna gate area on every input.
 [[macro]]

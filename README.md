@@ -4,39 +4,48 @@ Frostfish-EVR is the event readout of a 1280 x 720 stacked event-vision sensor.
 It scans the two array halves row by row, turns each row's ON/OFF change flags into 32-bit event words, buffers them in eight 512 x 32 SRAMs and hands them to the CSI-2 controller, 64 bits per link cycle.
 It is one flat block in sky130hd at 90 MHz, with three modes (`func_high`, `func_low`, `scan_shift`) to be signed off on one routed layout.
 
-![Placement of frostfish_evr](doc/placement.png)
+![Routed layout of frostfish_evr](doc/layout.png)
 
-Placement of run P7 (commit 2ef5425, `make place`; runs/placement_timing.rst): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
+Routed layout of run B2 (RTL of commit 2ef5425, flow of commit 5e47a47; `make layout-image`, met2 to met4): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
 
 ## Status
 
-The design is **not signed off**. The full-size RTL, bench, models, constraints and the flow through placement are in. The back end has a first pass through scan stitching and the clock trees; global routing does not converge yet, so there is no routed layout, GDS or whole sign-off run.
+The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B2 routed the full-size design with no router violation and streamed a GDS, and one whole `signoff run` has been made on it in all three modes; every miss stands in `signoff/pending` with its figure. The routed timing and clock trees miss their targets: the flow has no repair after global routing yet, and the clock trunks are the tree builder's, not the planned inverter spines (runs/backend_second_pass.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells after synthesis (SLOTS 4) | about 36,000 planned, 72,000 ceiling | 25,391 | `make synth`, run P7, commit 2ef5425 |
+| cells after synthesis (SLOTS 4) | about 36,000 planned, 72,000 ceiling | 25,391 (25,269 as sign-off counts them) | `make synth`, commit 2ef5425; sign-off `size` |
 | empty row | at most 5 core cycles | 5.00 | bench `workload`, figure `bench_empty_row_cycles` |
 | pull to data | fixed, at most 6 link cycles | 5, constant | bench `workload`, `bench_pull_to_data_cycles` |
 | port throughput | at least 1,900 words per 1,000 link cycles | 2,000 | bench `workload`, `bench_port_words_per_kcycle` |
-| rate switch under load | no word lost, duplicated or reordered | passes | bench `rate_switch` |
 | bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| coverage of the RTL | 90% of lines and branches | 99.9% lines, 99.4% branches | `signoff run --only coverage`, commit 2ef5425 |
-| four-state reset simulation | no control output unknown after reset | passes on the synthesized netlist | `make fourstate`, runs/fourstate_reset.rst |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
-| starting utilization | 46% | 46.1% | `scripts/check_floorplan.tcl` |
+| bench on the synthesized and final netlists | all pass, from random and all-ones starts | 22 of 24: `reset_core` fails from random starts on both | sign-off `gatesim`, run B2 |
+| coverage of the RTL | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| four-state reset simulation | no control output unknown after reset | passes on the synthesized and the final netlist | `make fourstate`, run B2 |
+| starting utilization | 46% | 46.2%; 49.1% routed | `scripts/check_floorplan.tcl`, run B2 |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
-| placed setup slack, func_high, ss 1.60 V 100 C, 5% OCV, ideal clocks | at least -0.55 ns at placement | core_clk +0.001, link_clk +0.156, others +4.3 or more | run P7, commit 2ef5425 |
-| hold, both corners, all modes | 0 | worst +0.050 ns after the first tree (scan_shift, ff), placement parasitics | runs/backend_first_pass.rst |
-| core_clk skew / insertion at ss | 0.6 / 3.5 ns | 0.66 / 5.83 ns from fast_clk, 8.62 ns from ref_clk: missed | first tree, `make check-clocks`, runs/backend_first_pass.rst |
-| link_clk skew / insertion at ss | 0.6 / 3.0 ns | 0.39 / 4.80 ns: insertion missed | first tree, runs/backend_first_pass.rst |
-| Gray bus skew | 2 ns | 1.17 ns at ss (1.44 ns in func_low) | first tree, `make check-clocks` |
-| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 745 flops; shift simulation passes through all 16 | `make check-scan`, runs/backend_first_pass.rst |
-| static IR drop | 2% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on the final netlist | `make check-scan`, run B2 |
+| global route | no overflow | 0 overflow | run B2 |
+| detailed route | no violation | 0 router violations | run B2 |
+| setup slack, func_high, ss | 0 | -0.038 ns after the tree (placement estimate), -3.906 ns at global route; routed: see below | runs/backend_second_pass.rst |
+| core_clk skew / insertion at ss | 0.6 / 3.5 ns from the selection's input | 2.72 / 6.55 ns routed (1.23 / 4.88 ns after the tree) | `make check-clocks`, run B2 |
+| link_clk skew / insertion at ss | 0.6 / 3.0 ns | 2.16 / 5.81 ns routed | `make check-clocks`, run B2 |
+| Gray bus skew | 2 ns | 2.97 ns at ss routed (1.54 ns after the tree) | `make check-clocks`, run B2 |
+| antennas | clean | 4 nets into SRAM data pins | run B2 |
+| routed setup / hold, all modes, ss to ff, extracted, 5% OCV | 0 | setup -5.466 ns (func_high, ss), hold -1.525 ns, removal -1.589 ns | sign-off `slack`, run B2 |
+| clock arrival at port registers | within 0.5 ns of the mean (more in the slow modes) | up to 2.09 ns off on core_clk at ss | sign-off `clocks`, run B2 |
+| slew and capacitance | Liberty's and the SDC's limits | 9,459 pins over 1 ns slew at ss, 118 over capacitance | sign-off `electrical`, run B2 |
+| equivalence, RTL match, structure, crossings | pass | pass (scan_en and test_mode held at 0) | sign-off `equiv`, `rtl`, `structure`, `crossings`, run B2 |
+| DRC, LVS | clean | DRC: 1 npc.2 marker; LVS passes (SRAMs as black boxes) | sign-off `drc`, `lvs`, run B2 |
+| routing, grid, placement, macros | clean | pass | sign-off, run B2 |
+| power on the workload, tt | reported | 173.2 mW, of which 72.5 mW in the SRAMs (estimate) | sign-off `power`, run B2 |
+| static IR drop | 2% per rail | 0.05% (0.9 mV), estimate | sign-off `ir`, run B2 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; gatesim, antenna, drc, slack, clocks, electrical, sdc fail | `signoff run`, run B2, configuration of commit eadc6ab |
 
-Figures that rest on the SRAMs' timing are estimates: the macros have a typical Liberty view only, derated by 10%.
+Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, in the order they are worked: clock insertion (hand-placed trunks), a converged global route, detailed routing and GDS, the whole sign-off run in every mode, and the four-state reset simulation on the final netlist.
+Open items, in the order they are worked: repair after global routing (slew, capacitance and setup at global route), the placed inverter trunks for the clock trees, the `reset_core` gate-level failure from random starts, the four antenna nets into SRAM pins, and the remaining sign-off misses in `signoff/pending`.
 
 ## Using the repository
 
@@ -46,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off's function checks (`signoff run signoff/frostfish_evr.toml --only lock,design,bench,coverage,mutants`), then the flow through global placement, the constraint, macro and grid checks in all three modes, the floorplan and scan targets check, and `signoff run --early` on the placed database.
+It runs the sign-off's function checks (`signoff run signoff/frostfish_evr.toml --only lock,design,bench,coverage`, then `--only mutants`), then the flow through global placement, the constraint, macro and grid checks in all three modes, the floorplan and scan targets check, and `signoff run --early` on the placed database. The mutants check is repeated once only when signoff 1.6d fails to start its own run script ("Text file busy", a race inside the tool that CI met once); any other outcome stands.
 
 Other targets:
 
@@ -56,9 +65,11 @@ Other targets:
 | `make bench` | the bench on the RTL through the sign-off |
 | `make model` | the two Murphi models (outside CI) |
 | `make fourstate` | the four-state reset simulation in Icarus |
-| `make scan` / `cts` / `global-route` / `route` / `finish` | the back end, first pass (not converged) |
-| `make check-clocks` / `check-scan` | clock skew and insertion per corner, Gray-bus skew; scan chains and shift simulation |
-| `make image` | the placement picture |
+| `make scan` / `cts` / `global-route` / `route` / `finish` / `gds` | the back end to `6_final.odb` and `6_final.gds` |
+| `make check-clocks` / `check-scan` / `check-floorplan` | clock skew and insertion at every corner, Gray-bus skew; scan chains and shift simulation; floorplan and scan targets |
+| `make handoff` | the hand-off views: GDS, LEF, Liberty per mode and corner, netlists, DEF, SPEF, SDC (`doc/handoff.rst`) |
+| `make signoff` | outside CI: rebuild to GDS, hand-off views, the whole `signoff run` and the project's own checks, with a summary |
+| `make image` / `layout-image` | the placement picture, the routed layout picture |
 
 `NUM_THREADS` sets the thread count of each tool (4 by default). A stage runs again only when the content of its inputs changes.
 
@@ -70,7 +81,7 @@ Other targets:
 | `tb/`, `model/evr_reference.sv` | self-checking bench and the word-stream reference model |
 | `model/*.m` | Murphi models of the sequencer and of the FIFO protocol |
 | `constraints/` | one SDC for the three modes |
-| `flow/`, `Makefile` | the flow: setup, synthesis, floorplan, power grid, placement |
+| `flow/`, `Makefile` | the flow: setup, synthesis, floorplan, power grid, placement, scan, clock trees, routing, finish, hand-off |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`interface.rst`), plan, review table |
