@@ -287,3 +287,44 @@ incremental route, the placed clock trunks, a look at the SRAM pin strip of
 the south band (the write-pin side of the lower row), the antenna nets into
 SRAM pins, and the ``reset_core`` failure from random starts. None of them is
 an RTL change yet; the last one may become one.
+
+.. list-table:: Worst routed setup and hold per mode and corner (sign-off ``slack``, ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - worst setup path
+     - hold
+   * - func_high, ss
+     - -5.466
+     - ``u_channel0.u_fifo.u_writer.used[0]_reg`` to ``g_bank[3].u_bank.write_data[7]_reg``
+     - -1.525
+   * - func_high, tt
+     - -1.450
+     - ``arr0_flags[616]`` to ``u_channel0.u_sequencer.input_occupancy[37]_reg``
+     - -0.986
+   * - func_high, ff
+     - +0.694
+     - the same
+     - -0.640
+   * - func_low, ss
+     - -0.148
+     - ``committed[14]_reg`` to ``u_channel1.beat_single_reg``
+     - -1.525
+   * - func_low, tt / ff
+     - +1.405 / +1.621
+     - ``u_timestamp.count[31]_reg`` to its Gray synchronizer
+     - -0.986 / -0.640
+   * - scan_shift, ss
+     - +0.099
+     - ``rst_n`` to an antenna diode's net
+     - -1.525
+   * - scan_shift, tt / ff
+     - +1.405 / +1.621
+     - as func_low
+     - -0.986 / -0.640
+
+Every worst hold path is the same shift path,
+``u_channel0.u_sequencer.skid_flags[1][361]_reg/Q`` into
+``skid_flags[0][397]_reg/SCD``. The Liberty hold check on SCD does not depend
+on the scan enable, so it binds in every mode.

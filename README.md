@@ -32,7 +32,7 @@ The design is **not signed off**. RTL, bench, models, constraints and the whole 
 | core_clk skew / insertion at ss | 0.6 / 3.5 ns from the selection's input | 2.72 / 6.55 ns routed (1.23 / 4.88 ns after the tree) | `make check-clocks`, run B2 |
 | link_clk skew / insertion at ss | 0.6 / 3.0 ns | 2.16 / 5.81 ns routed | `make check-clocks`, run B2 |
 | Gray bus skew | 2 ns | 2.97 ns at ss routed (1.54 ns after the tree) | `make check-clocks`, run B2 |
-| antennas | clean | 4 nets into SRAM data pins | run B2 |
+| antennas | clean | 4 nets into SRAM pins on met4 | sign-off `antenna`, run B2 |
 | routed setup / hold, all modes, ss to ff, extracted, 5% OCV | 0 | setup -5.466 ns (func_high, ss), hold -1.525 ns, removal -1.589 ns | sign-off `slack`, run B2 |
 | clock arrival at port registers | within 0.5 ns of the mean (more in the slow modes) | up to 2.09 ns off on core_clk at ss | sign-off `clocks`, run B2 |
 | slew and capacitance | Liberty's and the SDC's limits | 9,459 pins over 1 ns slew at ss, 118 over capacitance | sign-off `electrical`, run B2 |
