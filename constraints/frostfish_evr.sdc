@@ -129,7 +129,7 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data* ring_out_valid}]
 # and each scan port is a plain pin of its own chain's domain: scan_in reaches
 # the chain's first scan input, whose Liberty check does not depend on the
 # enable, and scan_out shows the chain's last flop. There each is timed against
-# that domain's clock over the whole cycle, so that no crossing to scan_clk is
+# that domain's clock with 1 ns outside, so that no crossing to scan_clk is
 # made up for a path that carries nothing in use. The chains per domain are
 # the scan stage's plan (SCAN_DOMAIN_CHAINS in flow/backend.mk, in this
 # order), which the stage enforces.
@@ -144,9 +144,9 @@ if {$mode eq "scan_shift"} {
   foreach {domain count} [list core_clk 13 link_clk 1 ref_clk 1 ring_clk 1] {
     set budget [at_mean_arrival $domain]
     for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
-      set_input_delay {*}$budget -max 0.0 [get_ports "scan_in\[$chain\]"]
+      set_input_delay {*}$budget -max 1.0 [get_ports "scan_in\[$chain\]"]
       set_input_delay {*}$budget -min 0.0 [get_ports "scan_in\[$chain\]"]
-      set_output_delay {*}$budget -max 0.0 [get_ports "scan_out\[$chain\]"]
+      set_output_delay {*}$budget -max 1.0 [get_ports "scan_out\[$chain\]"]
       set_output_delay {*}$budget -min 0.0 [get_ports "scan_out\[$chain\]"]
     }
   }

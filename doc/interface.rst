@@ -227,7 +227,7 @@ Chains 0 to 12 hold the core_clk flops, chain 13 the link domain's, chain 14
 the ref domain's and chain 15 the ring domain's. In the functional modes
 ``scan_en`` is low, ``scan_in`` is ignored and ``scan_out`` follows the last
 flop of its chain; the constraints time each such port against its chain's
-own clock over the whole cycle.
+own clock, with 1 ns outside the block.
 
 Every reset is active low, asserted asynchronously and released through a
 synchronizer of its own domain.

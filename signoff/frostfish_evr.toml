@@ -44,13 +44,13 @@ output_ns = [0.0, 10.0]
 
 # SCAN PORTS IN THE FUNCTIONAL MODES
 # The locked scan budgets hold in scan shift. In the functional modes scan_en
-# is low and the SDC times each scan port against its own chain's clock over
-# the whole cycle, with no delay outside.
+# is low and the SDC times each scan port against its own chain's clock, with
+# 1 ns outside the block.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func_high", "func_low"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 # MACROS
 # The flow's run-time copy of the LEF, with antenna gate area on every input.
