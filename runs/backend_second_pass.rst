@@ -274,8 +274,9 @@ boxes), exceptions, constrained and goals. The misses, each now in
    * - sdc
      - ``scan_in`` and ``scan_out`` in the functional modes had no port
        budget in the configuration
-     - the configuration now gives [0, 0] ns for them in func_high and
-       func_low
+     - fixed: the SDC now gives them 1 ns outside the block against their
+       chain's clock, and the configuration states it; ``signoff run --only
+       sdc`` on the same layout then passed all 36 items (commit a689d43)
 
 Power on the workload at tt is 173.2 mW, 72.5 mW of it the SRAMs' stated
 4 mW each plus their Liberty power, and static drop is 0.9 mV (0.05%) per

@@ -41,7 +41,7 @@ The design is **not signed off**. RTL, bench, models, constraints and the whole 
 | routing, grid, placement, macros | clean | pass | sign-off, run B2 |
 | power on the workload, tt | reported | 173.2 mW, of which 72.5 mW in the SRAMs (estimate) | sign-off `power`, run B2 |
 | static IR drop | 2% per rail | 0.05% (0.9 mV), estimate | sign-off `ir`, run B2 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; gatesim, antenna, drc, slack, clocks, electrical, sdc fail | `signoff run`, run B2, configuration of commit eadc6ab |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; gatesim, antenna, drc, slack, clocks, electrical, sdc fail (sdc passes since commit a689d43, `--only sdc` on the same layout) | `signoff run`, run B2, configuration of commit eadc6ab |
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
