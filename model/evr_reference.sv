@@ -218,6 +218,7 @@ package evr_reference;
     realtime   resync_release;
     bit        release_known;
     realtime   old_until;
+    realtime   earlier_assert;         // previous rst_n whose restart the port has not shown, else -1
 
     // statistics
     int        rows_delivered;
@@ -255,6 +256,7 @@ package evr_reference;
       resync_release  = 0.0;
       release_known   = 1;
       old_until       = 0.0;
+      earlier_assert  = -1.0;
       rows_delivered  = 0;
       words_delivered = 0;
       frame_starts    = 0;
@@ -344,6 +346,12 @@ package evr_reference;
     endfunction
 
     function void reset_asserted(bit link_side);
+      // The link side may already have read the first row after the previous
+      // rst_n, and then that row can still leave in the flush after this one.
+      if (resync && !resync_link && !link_side)
+        earlier_assert = resync_assert;
+      else
+        earlier_assert = -1.0;
       resync        = 1;
       resync_assert = $realtime;
       release_known = 0;
@@ -421,10 +429,10 @@ package evr_reference;
         pop_row();
     endfunction
 
-    function int find_new_row(int row_number, bit [15:0] low);
+    function int find_new_row(int row_number, bit [15:0] low, realtime after);
       for (int i = 0; i < rows.size(); i++) begin
         bit [31:0] full;
-        if (rows[i].vectors.size() == 0 || (rows[i].request_time <= resync_assert && !resync_link))
+        if (rows[i].vectors.size() == 0 || (rows[i].request_time <= after && !resync_link))
           continue;
         if (rows[i].row == row_number && rows[i].reconstruct(low, full))
           return i;
@@ -477,6 +485,7 @@ package evr_reference;
       int        row_number;
       int        index;
       bit        new_stream;
+      bit        flushed_restart;
       bit        frame_start;
       bit        expect_time_high;
       bit [31:0] full;
@@ -485,6 +494,7 @@ package evr_reference;
       row_number = int'(value[28:20]);
       frame_start = value[19];
       new_stream = 0;
+      flushed_restart = 0;
       index = -1;
       if (value[18:16] != 0)
         fail($sformatf("channel %0d: header %08h has bits 18:16 set", channel, value));
@@ -499,7 +509,11 @@ package evr_reference;
         end
       end else begin
         if (time_high_seen)
-          index = find_new_row(row_number, value[15:0]);
+          index = find_new_row(row_number, value[15:0], resync_assert);
+        if (index < 0 && time_high_seen && earlier_assert >= 0.0 && $realtime < old_until) begin
+          index = find_new_row(row_number, value[15:0], earlier_assert);
+          flushed_restart = index >= 0;
+        end
         if (index >= 0) begin
           new_stream = 1;
         end else if (!resync_link && $realtime < old_until) begin
@@ -575,10 +589,14 @@ package evr_reference;
       if (frame_start)
         frame_starts++;
       if (new_stream) begin
+        earlier_assert = -1.0;
+        restarts++;
+      end
+      // a flushed restart leaves the restart of the last rst_n still to come
+      if (new_stream && !flushed_restart) begin
         resync        = 0;
         resync_link   = 0;
         frame_lenient = 0;
-        restarts++;
       end
       has_last_high  = 1;
       last_high      = full[31:16];
