@@ -1,10 +1,15 @@
 source flow/backend_setup.tcl
 load_design 5_1_grt
 
+# The diodes of the antenna rounds are legalized in this session, and conb_1
+# beside some cells breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # DETAILED ROUTE
 # The routing layers are those that load_design sets, met1 to met4.
 set route_options [list -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
 detailed_route -output_drc $reports/5_route_drc.rpt {*}$route_options
+write_db $build/5_route_first.odb
 
 # ANTENNAS
 # Nets that the router made longer than their global route can break the
