@@ -7,6 +7,38 @@ estimate_parasitics -placement
 # at every legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# PORT BUFFERS AT THEIR PINS
+# Global placement pulls each port's buffer towards its loads, and most came
+# to rest 300 to 1,200 um from their pins. The port nets were then the longest
+# unbuffered nets of the block, with the worst slew and antenna ratios after
+# routing. Each buffer is moved beside its pin, and the buffer drives the long
+# net, which repair then splits.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set pins [$bterm getBPins]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength $pins]} continue
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![regexp {^(input|output)[0-9]+$|^(test_mode|scan_en)_buffer$} [$inst getName]]} continue
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "port buffers moved to their pins: $moved"
+detailed_placement
+estimate_parasitics -placement
+
 # ELECTRICAL REPAIR
 repair_design
 report_design_area
