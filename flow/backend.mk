@@ -34,7 +34,7 @@ STAGE_VARS_CTS := $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(CTS_BUFFERS) $(CTS_CLUS
 BACKEND_SETUP := flow/setup.tcl flow/backend_setup.tcl $(SDC_FILE)
 
 $(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/scan.tcl $(SDC_FILE))
-$(call stamp,cts,$(STAGE_VARS_CTS),$(BUILD)/scan.stamp $(BACKEND_SETUP) flow/cts.tcl flow/cts_repair.tcl flow/cts_hold.tcl)
+$(call stamp,cts,$(STAGE_VARS_CTS),$(BUILD)/scan.stamp $(BACKEND_SETUP) flow/cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/cts_hold.tcl)
 $(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTION),$(BUILD)/cts.stamp $(BACKEND_SETUP) flow/global_route.tcl)
 $(call stamp,route,$(DROUTE_END_ITER),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
 $(call stamp,finish,,$(BUILD)/route.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)

@@ -89,15 +89,18 @@ set forward [$block findInst u_clock_control.u_arr_clk_buffer.u_cell]
 set box [[lindex [[$block findBTerm arr_clk] getBPins] 0] getBBox]
 $forward setLocation [expr {[$box xMin] - [[$forward getMaster] getWidth] / 2}] [expr {[$box yMax] + 5000}]
 $forward setPlacementStatus PLACED
+
+# CLOCK TRUNKS
+source flow/clock_trunk.tcl
 connect_supplies
 detailed_placement
 
 # CLOCK TREES
-# One tree per clock net, from the core_clk OR3, the test muxes and the
-# source pins. The SRAMs' clk0 pins hang on the core_clk tree and their clk1
-# pins on the link_clk tree. The RTL's clock cells are dont_touch against
-# repair, and the tree builder must reconnect their clock inputs, so they are
-# released meanwhile.
+# The tree builder builds the leaves below the trunks' taps and the trees of
+# the source clocks and of the ref and ring domains, and only the nets named
+# here, so that the trunks are not buffered again. The RTL's clock cells are
+# dont_touch against repair, and the tree builder must reconnect their clock
+# inputs, so they are released meanwhile.
 set clock_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -108,23 +111,34 @@ foreach inst [$block getInsts] {
 set tree_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
 if {$::env(CTS_BUFFER_DISTANCE) > 0} { lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) }
 if {$::env(CTS_EXTRA) ne ""} { lappend tree_options {*}$::env(CTS_EXTRA) }
+set other_nets {}
+foreach name {fast_clk_pin_buffer ref_clk_pin_buffer ring_clk_pin_buffer scan_clk_pin_buffer
+    u_clock_control.u_ref_test_mux.u_cell u_clock_control.u_ring_test_mux.u_cell} {
+  lappend other_nets [[[[$block findInst $name] findITerm X] getNet] getName]
+}
+
+# No -repair_clock_nets: it put buf_16 repeaters on the trunks' long wires.
 clock_tree_synthesis \
+  -clk_nets [concat $core_taps $link_taps $other_nets] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
-  {*}$tree_options \
-  -repair_clock_nets
+  {*}$tree_options
 
 # FORWARDED CLOCK
-# The tree builder hangs the arr_clk buffer on the SRAMs' tree, which it
-# delays to match the registers, and arr_clk then came out 2 ns after them.
-# The buffer is moved to the input of the nearest register leaf buffer, so
-# that it stands in for a leaf and arr_clk leaves with the registers' own
-# arrival, as the array ports need.
+# The arr_clk buffer stays on the OR3 output through the trunk and the tree
+# builder. It is then moved to the input of the nearest buffer that drives
+# registers of a core_clk tap, so that it stands in for a leaf and arr_clk
+# leaves with the registers' own arrival, as the array ports need.
 set forward_box [$forward getBBox]
 set nearest ""
 foreach inst [$block getInsts] {
-  if {![string match "clkbuf_leaf_*_core_clk_regs" [$inst getName]]} continue
+  if {![string match "clkbuf_*core_clk_tap_*" [$inst getName]]} continue
+  set drives_registers 0
+  foreach term [[[$inst findITerm X] getNet] getITerms] {
+    if {[[$term getMTerm] getName] eq "CLK"} { set drives_registers 1 }
+  }
+  if {!$drives_registers} continue
   set box [$inst getBBox]
   set distance [expr {abs([$box xMin] - [$forward_box xMin]) + abs([$box yMin] - [$forward_box yMin])}]
   if {$nearest eq "" || $distance < $nearest_distance} {
@@ -141,6 +155,8 @@ puts "arr_clk buffer moved from [$old_net getName] to [$tap getName] beside [$ne
 foreach inst $clock_cells { $inst setDoNotTouch 1 }
 connect_supplies
 detailed_placement
+report_trunk core_clk $core_trunk
+report_trunk link_clk $link_trunk
 
 report_cts -out_file $reports/4_1_cts.txt
 write_db $build/4_1_cts.odb
