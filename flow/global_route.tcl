@@ -25,6 +25,27 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_option
   -congestion_report_file $reports/5_1_congestion.rpt \
   -verbose
 
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical_before_repair.txt
+
+# REPAIR ON THE GLOBAL ROUTES
+# Nets that global routing detoured round the SRAMs and the crowded strips
+# are longer than placement estimated. Their slew and capacitance, and then
+# setup at the slow corner, are repaired on the routes' own parasitics, and
+# each round of new and moved cells is routed again incrementally.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "unbuffer,sizeup,swap,buffer,clone"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+
 # ANTENNAS
 # Diodes go in now, while a rerouted net costs only a global route. The
 # margin covers the detailed router's longer wires.
@@ -32,9 +53,21 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 connect_supplies
 
+# The diodes load the nets that they protect, so slew and capacitance are
+# repaired once more on the new routes.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_antennas.rpt
+check_placement -verbose
+connect_supplies
+
 estimate_parasitics -global_routing
 write_db $build/5_1_grt.odb
 
+report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/5_1_setup_paths.txt
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
