@@ -8,6 +8,20 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 check_placement -verbose
 connect_supplies
 
+# NET NAMES
+# Verilog keeps nets and instances in one name space, and each clock trunk
+# cell drives a net of its own name, which Yosys then refused to read. Such
+# a net takes a _net suffix before any view is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename ${name}_net
+  incr renamed
+}
+puts "nets renamed apart from their instances: $renamed"
+
 # DATABASE AND VIEWS
 # Written before any extraction, which drops the router's patches.
 write_db $build/6_final.odb
