@@ -179,6 +179,28 @@ placed inverter spines ahead of the tree builder.
 The link_clk pin and its test multiplexer sit on the west edge at the height
 of the north band, next to the readers and the merger.
 
+The trunks are built by script from the sinks' positions before the tree
+builder runs, and the tree builder then adds the same two levels below every
+tap:
+
+* core_clk has four inverter levels below the OR gate.
+  A root inverter beside it drives three spine inverters: one for each half
+  of the south band and one for the SRAM field.
+  Each band spine drives four column inverters along the band, and each
+  column drives twelve tap inverters of about 100 registers.
+  The field spine climbs the write channel between the middle macro columns
+  to two inverters in the channel between the rows, which drive the field's
+  register taps and four taps for the SRAM write clocks.
+* link_clk has two inverter levels below the root buffer beside its test
+  multiplexer.
+  Six group inverters, one for each half of the north band, the channel
+  between the rows and the south band, are sized to the length of their
+  wires and drive 24 tap inverters of about 40 registers or a pair of SRAM
+  read clocks.
+
+All trunk levels are inverters in even numbers, so the taps see the clock in
+its own phase.
+
 Every crossing has a synchronizer behind a wrapper and a bound of at most
 10 ns (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
 The timestamp's Gray bus must keep its bit-to-bit skew within 2 ns.
