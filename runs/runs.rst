@@ -6,7 +6,8 @@ figures in func_high at ss_100C_1v60 with 5% OCV and ideal clocks, in ns,
 for the worst clock. Area is the standard-cell area after placement,
 without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 ``placement_timing.rst`` for P2 to P8, ``backend_first_pass.rst`` for B1,
-``backend_second_pass.rst`` for X45, X50R and B2.
+``backend_second_pass.rst`` for X45, X50R and B2, ``backend_third_pass.rst``
+for B3.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,12 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
      - 0
      - 0 router violations; 1 npc.2 marker in DRC; 4 antenna nets
      - 51,072 placed instances, 730,090 um2 of cells, 49.1% utilization
+   * - B3
+     - 2ef5425 RTL, flow of a806d23
+     - GDS and a whole sign-off run (SIGNOFF FAIL, 24 checks pass)
+     - -0.153 placed; -0.036 after the tree; -1.071 at global route; -2.103 routed (sign-off, func_high, ss)
+     - -0.176 after the tree; -39.9 at global route; -76.5 routed
+     - -1.713 (scan_shift, ss); removal -0.063 (tt) routed
+     - 0
+     - 0 router violations; DRC clean; 2 antenna nets
+     - 49.2% utilization routed

@@ -6,11 +6,11 @@ It is one flat block in sky130hd at 90 MHz, with three modes (`func_high`, `func
 
 ![Routed layout of frostfish_evr](doc/layout.png)
 
-Routed layout of run B2 (RTL of commit 2ef5425, flow of commit 5e47a47; `make layout-image`, met2 to met4): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
+Routed layout of run B3 (RTL of commit 2ef5425, flow of commit a806d23; `make layout-image`, met2 to met4): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
 
 ## Status
 
-The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B2 routed the full-size design with no router violation and streamed a GDS, and one whole `signoff run` has been made on it in all three modes; every miss stands in `signoff/pending` with its figure. The routed timing and clock trees miss their targets: the flow has no repair after global routing yet, and the clock trunks are the tree builder's, not the planned inverter spines (runs/backend_second_pass.rst).
+The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B3 routed the full-size design with placed clock trunks and repair on the global routes, and one whole `signoff run` has been made on it in all three modes; every miss stands in `signoff/pending` with its figure. The figures below are from run B3 (flow of commit a806d23) unless the source says otherwise; runs/backend_third_pass.rst has the record.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -18,34 +18,34 @@ The design is **not signed off**. RTL, bench, models, constraints and the whole 
 | empty row | at most 5 core cycles | 5.00 | bench `workload`, figure `bench_empty_row_cycles` |
 | pull to data | fixed, at most 6 link cycles | 5, constant | bench `workload`, `bench_pull_to_data_cycles` |
 | port throughput | at least 1,900 words per 1,000 link cycles | 2,000 | bench `workload`, `bench_port_words_per_kcycle` |
-| bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| bench on the synthesized and final netlists | all pass, from random and all-ones starts | 22 of 24: `reset_core` fails from random starts on both | sign-off `gatesim`, run B2 |
+| bench runs on RTL | all pass | 12 of 12 | sign-off `bench` |
+| bench on the synthesized and final netlists | all pass, from random and all-ones starts | all pass | sign-off `gatesim` |
 | coverage of the RTL | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
-| four-state reset simulation | no control output unknown after reset | passes on the synthesized and the final netlist | `make fourstate`, run B2 |
-| starting utilization | 46% | 46.2%; 49.1% routed | `scripts/check_floorplan.tcl`, run B2 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors in runs/backend_third_pass.rst) | sign-off `mutants` |
+| four-state reset simulation | no control output unknown after reset | passes on the final netlist (400 checks) | `make fourstate` |
+| starting utilization | 46% | 46.2%; 49.2% routed | `make check-floorplan` |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
-| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on the final netlist | `make check-scan`, run B2 |
-| global route | no overflow | 0 overflow | run B2 |
-| detailed route | no violation | 0 router violations | run B2 |
-| setup slack, func_high, ss | 0 | -0.038 ns after the tree (placement estimate), -3.906 ns at global route; routed: see below | runs/backend_second_pass.rst |
-| core_clk skew / insertion at ss | 0.6 / 3.5 ns from the selection's input | 2.72 / 6.55 ns routed (1.23 / 4.88 ns after the tree) | `make check-clocks`, run B2 |
-| link_clk skew / insertion at ss | 0.6 / 3.0 ns | 2.16 / 5.81 ns routed | `make check-clocks`, run B2 |
-| Gray bus skew | 2 ns | 2.97 ns at ss routed (1.54 ns after the tree) | `make check-clocks`, run B2 |
-| antennas | clean | 4 nets into SRAM pins on met4 | sign-off `antenna`, run B2 |
-| routed setup / hold, all modes, ss to ff, extracted, 5% OCV | 0 | setup -5.466 ns (func_high, ss), hold -1.525 ns, removal -1.589 ns | sign-off `slack`, run B2 |
-| clock arrival at port registers | within 0.5 ns of the mean (more in the slow modes) | up to 2.09 ns off on core_clk at ss | sign-off `clocks`, run B2 |
-| slew and capacitance | Liberty's and the SDC's limits | 9,459 pins over 1 ns slew at ss, 118 over capacitance | sign-off `electrical`, run B2 |
-| equivalence, RTL match, structure, crossings | pass | pass (scan_en and test_mode held at 0) | sign-off `equiv`, `rtl`, `structure`, `crossings`, run B2 |
-| DRC, LVS | clean | DRC: 1 npc.2 marker; LVS passes (SRAMs as black boxes) | sign-off `drc`, `lvs`, run B2 |
-| routing, grid, placement, macros | clean | pass | sign-off, run B2 |
-| power on the workload, tt | reported | 173.2 mW, of which 72.5 mW in the SRAMs (estimate) | sign-off `power`, run B2 |
-| static IR drop | 2% per rail | 0.05% (0.9 mV), estimate | sign-off `ir`, run B2 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; gatesim, antenna, drc, slack, clocks, electrical, sdc fail (sdc passes since commit a689d43, `--only sdc` on the same layout) | `signoff run`, run B2, configuration of commit eadc6ab |
+| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on the final netlist | `make check-scan` |
+| global route | no overflow | 0 overflow | flow log |
+| detailed route | no violation | 0 router violations | flow log |
+| setup slack, func_high, ss, placement estimates | 0 | -0.153 ns placed; -0.036 ns after the tree; -1.071 ns at global route after repair | flow logs |
+| core_clk skew / insertion at ss | 0.6 / 3.5 ns from the selection's input | 0.405 / 2.951 ns after the tree (placement estimate); 1.991 / 4.482 ns routed | `make check-clocks` |
+| link_clk skew / insertion at ss | 0.6 / 3.0 ns | 0.502 / 3.204 ns after the tree; 1.060 / 3.497 ns routed | `make check-clocks` |
+| Gray bus skew | 2 ns | 1.194 ns after the tree; 1.933 ns routed (2.054 ns in func_low) | `make check-clocks` |
+| antennas | clean | 2 nets into SRAM pins on met4 | sign-off `antenna` |
+| routed setup / hold, all modes, ss to ff, extracted, 5% OCV | 0 | setup -2.103 ns (func_high, ss), hold -1.713 ns (scan shift, ss) and -1.143 ns (func_high, ss), removal -0.063 ns (tt) | sign-off `slack` |
+| clock arrival at port registers | within 0.5 ns of the mean (more in the slow modes) | up to 1.59 ns off on core_clk at ss; clock-pin slew up to 405 ps at tt on 47 pins | sign-off `clocks` |
+| slew and capacitance | Liberty's and the SDC's limits | 998 pins over 1 ns slew at ss, 2 ports over capacitance | sign-off `electrical` |
+| equivalence, RTL match, structure, crossings | pass | pass (scan_en and test_mode held at 0) | sign-off `equiv`, `rtl`, `structure`, `crossings` |
+| DRC, LVS | clean | DRC clean; LVS passes (SRAMs as black boxes) | sign-off `drc`, `lvs` |
+| routing, grid, placement, macros | clean | pass | sign-off |
+| power on the workload, tt | reported | 174.1 mW, of which 72.5 mW in the SRAMs (estimate) | sign-off `power` |
+| static IR drop | 2% per rail | 0.05% (0.8 mV), estimate | sign-off `ir` |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; antenna, slack, clocks and electrical open; drc failed only on its stale pending row (DRC is clean), which is now removed | `signoff run`, configuration of commit a806d23 |
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, in the order they are worked: repair after global routing (slew, capacitance and setup at global route), the placed inverter trunks for the clock trees, the `reset_core` gate-level failure from random starts, the four antenna nets into SRAM pins, and the remaining sign-off misses in `signoff/pending`.
+Open items, in the order they are worked: the routed clock trunks (their long wires came out four to five times the capacitance of the estimate, so the trunks need wide wires on met3 and met4 and repeaters), the flag-to-occupancy paths of the sequencer (the 16-input OR of each group stands near the encoder, far from its pins), the link_clk registers placed in the south band, the ECO stage on the routed database, the two antenna nets into SRAM pins, the two surviving control mutants, and the remaining sign-off misses in `signoff/pending`.
 
 ## Using the repository
 
