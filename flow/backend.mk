@@ -27,6 +27,12 @@ ROUTE_THREADS ?= 12
 export GRT_LAYER_ADJUSTMENT ?= 0.30 0.25 0.10 0.10
 export GRT_ITERATIONS ?= 50
 export GRT_ALLOW_CONGESTION ?= 0
+# Antenna ratio margin, in percent, of the diodes put in on the final global
+# routes, which the detailed router makes somewhat longer
+export GRT_ANTENNA_MARGIN ?= 50
+# Rounds of diodes and a new detailed route after detailed routing; each is a
+# whole detailed route
+export ROUTE_ANTENNA_ROUNDS ?= 1
 export DROUTE_END_ITER ?= 64
 # Detailed routes of the ECO before it stops on a pin without access point
 export ECO_ROUTE_ATTEMPTS ?= 12
@@ -39,8 +45,8 @@ BACKEND_SETUP := flow/setup.tcl flow/backend_setup.tcl $(SDC_FILE)
 
 $(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/scan.tcl $(SDC_FILE))
 $(call stamp,cts,$(STAGE_VARS_CTS),$(BUILD)/scan.stamp $(BACKEND_SETUP) flow/cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/cts_hold.tcl)
-$(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTION) $(TRUNK_GUIDE_GCELLS),$(BUILD)/cts.stamp $(BACKEND_SETUP) flow/global_route.tcl flow/trunk_guides.tcl)
-$(call stamp,route,$(DROUTE_END_ITER),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
+$(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTION) $(GRT_ANTENNA_MARGIN) $(TRUNK_GUIDE_GCELLS),$(BUILD)/cts.stamp $(BACKEND_SETUP) flow/global_route.tcl flow/trunk_guides.tcl)
+$(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
 $(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(DROUTE_END_ITER) $(ECO_ROUTE_ATTEMPTS),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/eco.tcl)
 $(call stamp,finish,,$(BUILD)/route.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 

@@ -40,7 +40,7 @@ if {$pass eq "route"} {
   }
   puts "eco: [llength $changed] cells changed, $rerouted nets to route again"
 
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
   set route_options [list -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
 
   # The router can stop with DRT-1231 on a pin of a net that no pass
@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $before] + [llength $changed] - [llength $locked] - [llength [$block getInsts]]}]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

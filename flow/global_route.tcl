@@ -2,7 +2,10 @@ source flow/backend_setup.tcl
 load_design 4_cts
 load_built_constraints
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 beside some cells break npc.2 (run B4: two markers where
+# an o21ai_0 abutted an and2_0), so both keep a site free on each side in
+# every legalization from here on.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # GLOBAL ROUTE
 # The tree's double-spacing rule is taken off the clock nets: under
@@ -56,10 +59,43 @@ connect_supplies
 # The repaired netlist is routed once more from scratch, which routes the
 # nets of the trunks and the tree first. In run B3 the incremental routes
 # after each repair took a trunk net that had taken a diode to three times its
-# first length. The trunks' long runs are then moved to met3 and met4
-# (flow/trunk_guides.tcl).
+# first length.
 global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_options \
   -congestion_report_file $reports/5_1_congestion_final.rpt
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical_final_before_repair.txt
+
+# REPAIR ON THE FINAL ROUTES
+# Run B4 repaired only on placement parasitics before this route, which laid
+# flag nets long through the crowded flag strip: sign-off then read -6.56 ns
+# and 2,850 slew misses on them, and the reset pin's wire into its test
+# multiplexer alone took 3.4 ns. Slew, capacitance and setup are repaired here
+# on the final routes' own parasitics, each changed net routed again
+# incrementally, before the diodes of the final routes and the trunk guides.
+global_route -start_incremental
+repair_electrical
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "unbuffer,sizeup,swap,buffer,clone"
+detailed_placement
+check_placement -verbose
+connect_supplies
+global_route -end_incremental {*}$congestion_options \
+  -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# DIODES ON THE FINAL ROUTES
+# The diodes of the first routes stay where those routes needed them; nets
+# that the final route laid otherwise get theirs here. In run B4, 491 nets
+# broke the rule after detailed routing, and each round there costs a whole
+# detailed route (track assignment over every wire, 38,290 violations after
+# the first pass, 90 minutes).
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+check_placement -verbose
+connect_supplies
+
+# TRUNK GUIDES
+# The trunks' long runs are moved to met3 and met4 (flow/trunk_guides.tcl)
+# once no later global route can undo it.
 source flow/trunk_guides.tcl
 trunk_guides
 

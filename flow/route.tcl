@@ -2,8 +2,8 @@ source flow/backend_setup.tcl
 load_design 5_1_grt
 
 # The diodes of the antenna rounds are legalized in this session, and conb_1
-# beside some cells breaks npc.2.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# or and2_0 beside some cells breaks npc.2.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # DETAILED ROUTE
 # The routing layers are those that load_design sets, met1 to met4.
@@ -13,9 +13,12 @@ write_db $build/5_route_first.odb
 
 # ANTENNAS
 # Nets that the router made longer than their global route can break the
-# antenna rule again. They get diodes and a new route, at most three times.
+# antenna rule again. They get diodes and a new route, at most
+# ROUTE_ANTENNA_ROUNDS times. Each round routes every net again from its guide
+# (run B4: 38,290 violations after the first pass, 90 minutes), so the
+# global route stage puts the diodes of the final routes in beforehand.
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   incr round
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
   connect_supplies
