@@ -144,6 +144,10 @@ handoff: $(HANDOFF_FILES)
 # and the project's own checks on the final database. Each step runs
 # whatever the steps before it gave. The sign-off step passes only when the
 # command's last line is SIGNOFF PASS.
+# Cores for the sign-off command, and its record of the run's figures in
+# runs/signoff.csv (SIGNOFF_RECORD= leaves the record alone).
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 FINAL_NETLIST := $(BUILD)/6_final.v
@@ -177,7 +181,7 @@ signoff:
 	@rm -f $(SIGNOFF_SUMMARY).rows
 	$(call signoff_step,backend,$(MAKE) --no-print-directory backend)
 	$(call signoff_step,handoff,$(MAKE) --no-print-directory -j$(NUM_THREADS) handoff HANDOFF_STAGE=6_final HANDOFF_THREADS=1)
-	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN); tail -n 1 $(SIGNOFF_LOGS)/signoff.log | grep -q '^SIGNOFF PASS')
+	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN); tail -n 1 $(SIGNOFF_LOGS)/signoff.log | grep -q '^SIGNOFF PASS')
 	$(call signoff_step,check-scan,$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_final)
 	$(call signoff_step,fourstate,$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST))
 	$(call signoff_step,check-clocks,$(MAKE) --no-print-directory check-clocks CLOCK_STAGE=6_final)
