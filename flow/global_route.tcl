@@ -72,16 +72,27 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electric
 # flag nets long through the crowded flag strip: sign-off then read -6.56 ns
 # and 2,850 slew misses on them, and the reset pin's wire into its test
 # multiplexer alone took 3.4 ns. Slew, capacitance and setup are repaired here
-# on the final routes' own parasitics, each changed net routed again
-# incrementally, before the diodes of the final routes and the trunk guides.
-global_route -start_incremental
+# on the final routes' own parasitics; the repair routes each net that it
+# changes again, and the legalized cells are routed again incrementally. The
+# incremental route is opened only around legalization: opened before
+# repair_timing, it stopped at its first move with GRT-0228 (an edge usage
+# of 65535, a count that ran below zero).
 repair_electrical
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "unbuffer,sizeup,swap,buffer,clone"
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental {*}$congestion_options \
+  -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 check_placement -verbose
 connect_supplies
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "unbuffer,sizeup,swap,buffer,clone"
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental {*}$congestion_options \
-  -congestion_report_file $reports/5_1_congestion_repair.rpt
+  -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+check_placement -verbose
+connect_supplies
 
 # DIODES ON THE FINAL ROUTES
 # The diodes of the first routes stay where those routes needed them; nets
