@@ -73,26 +73,32 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electric
 # and 2,850 slew misses on them, and the reset pin's wire into its test
 # multiplexer alone took 3.4 ns. Slew, capacitance and setup are repaired here
 # on the final routes' own parasitics; the repair routes each net that it
-# changes again, and the legalized cells are routed again incrementally. The
-# incremental route is opened only around legalization: opened before
-# repair_timing, it stopped at its first move with GRT-0228 (an edge usage
-# of 65535, a count that ran below zero).
+# changes again. The legalized netlist is then routed from scratch: in run B5
+# the incremental route after legalization (311 buffers in the flag strip)
+# was still in its maze stage after 20 minutes, where a route from scratch
+# takes six. An incremental route opened before repair_timing stopped at its
+# first move with GRT-0228 (an edge usage of 65535, a count that ran below
+# zero).
 repair_electrical
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$congestion_options \
+check_placement -verbose
+connect_supplies
+global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_options \
   -congestion_report_file $reports/5_1_congestion_repair_design.rpt
-check_placement -verbose
-connect_supplies
-
 estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "unbuffer,sizeup,swap,buffer,clone"
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$congestion_options \
-  -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 check_placement -verbose
 connect_supplies
+global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_options \
+  -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical_after_repair.txt
 
 # DIODES ON THE FINAL ROUTES
 # The diodes of the first routes stay where those routes needed them; nets
