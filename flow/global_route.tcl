@@ -71,34 +71,26 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electric
 # Run B4 repaired only on placement parasitics before this route, which laid
 # flag nets long through the crowded flag strip: sign-off then read -6.56 ns
 # and 2,850 slew misses on them, and the reset pin's wire into its test
-# multiplexer alone took 3.4 ns. Slew, capacitance and setup are repaired here
-# on the final routes' own parasitics; the repair routes each net that it
-# changes again. The legalized netlist is then routed from scratch: in run B5
-# the incremental route after legalization (311 buffers in the flag strip)
-# was still in its maze stage after 20 minutes, where a route from scratch
-# takes six. An incremental route opened before repair_timing stopped at its
-# first move with GRT-0228 (an edge usage of 65535, a count that ran below
-# zero).
+# multiplexer alone took 3.4 ns. Slew and capacitance are repaired here on the
+# final routes' own parasitics; the repair routes each net that it changes
+# again, and the legalized cells are routed again incrementally (22 minutes
+# in run B5, 311 buffers). Setup repair is not made on these routes: in run
+# B5 it took the worst path from -1.666 to -1.106 ns, and the route after it
+# failed every way tried. Incrementally, opened before the repair, it stopped
+# at the first move with GRT-0228 (an edge usage of 65535); opened around
+# legalization only, it ended with GRT-0232 after 27 minutes; and a route
+# from scratch after the slew repair alone ended with GRT-0116 (congestion)
+# in the flag strip.
 repair_electrical
+global_route -start_incremental
 detailed_placement
-check_placement -verbose
-connect_supplies
-global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_options \
+global_route -end_incremental {*}$congestion_options \
   -congestion_report_file $reports/5_1_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-report_tns -digits 3
-report_wns -digits 3
-
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "unbuffer,sizeup,swap,buffer,clone"
-detailed_placement
 check_placement -verbose
 connect_supplies
-global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_options \
-  -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_tns -digits 3
 report_wns -digits 3
-report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical_after_repair.txt
 
 # DIODES ON THE FINAL ROUTES
 # The diodes of the first routes stay where those routes needed them; nets
