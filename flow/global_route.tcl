@@ -69,7 +69,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electric
 
 # REPAIR ON THE FINAL ROUTES
 # Run B4 repaired only on placement parasitics before this route, which laid
-# flag nets long through the crowded flag strip: sign-off then read -6.56 ns
+# flag nets long: sign-off then read -6.56 ns
 # and 2,850 slew misses on them, and the reset pin's wire into its test
 # multiplexer alone took 3.4 ns. Slew and capacitance are repaired here on the
 # final routes' own parasitics; the repair routes each net that it changes
@@ -79,8 +79,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electric
 # failed every way tried. Incrementally, opened before the repair, it stopped
 # at the first move with GRT-0228 (an edge usage of 65535); opened around
 # legalization only, it ended with GRT-0232 after 27 minutes; and a route
-# from scratch after the slew repair alone ended with GRT-0116 (congestion)
-# in the flag strip.
+# from scratch after the slew repair alone ended with GRT-0116 (congestion).
 repair_electrical
 global_route -start_incremental
 detailed_placement
@@ -97,7 +96,7 @@ report_wns -digits 3
 # that the final route laid otherwise get theirs here. In run B4, 491 nets
 # broke the rule after detailed routing, and each round there costs a whole
 # detailed route (track assignment over every wire, 38,290 violations after
-# the first pass, 90 minutes).
+# the first pass, 2 left after 113 minutes).
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose
 connect_supplies

@@ -15,7 +15,7 @@ write_db $build/5_route_first.odb
 # Nets that the router made longer than their global route can break the
 # antenna rule again. They get diodes and a new route, at most
 # ROUTE_ANTENNA_ROUNDS times. Each round routes every net again from its guide
-# (run B4: 38,290 violations after the first pass, 90 minutes), so the
+# (run B4: 38,290 violations after the first pass, 2 left after 113 minutes), so the
 # global route stage puts the diodes of the final routes in beforehand.
 set round 0
 while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {

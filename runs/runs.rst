@@ -7,7 +7,8 @@ for the worst clock. Area is the standard-cell area after placement,
 without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 ``placement_timing.rst`` for P2 to P8, ``backend_first_pass.rst`` for B1,
 ``backend_second_pass.rst`` for X45, X50R and B2, ``backend_third_pass.rst``
-for B3, ``backend_fourth_pass.rst`` for B4.
+for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
+B5.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,12 @@ for B3, ``backend_fourth_pass.rst`` for B4.
      - 0
      - 0 router violations; 2 npc.2 markers; 491 antenna nets before the rounds
      - 3,063,929 um2 with the SRAMs at global route (49%)
+   * - B5
+     - 2ef5425 RTL, flow of 63b6814 (stages to the tree bit for bit B4's, rebuilt from a clean clone at 057f851)
+     - global route; detailed route running at the time of writing
+     - -3.107 on the final global routes, -1.778 after slew and capacitance repair on them
+     - -129.0, then -115.3 at global route
+     - not measured
+     - 0
+     - not reached; 1,552 antenna nets on the final routes got 750 jumpers and 4,871 diodes
+     - 311 buffers and 329 resized cells from the repair on the final routes

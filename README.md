@@ -10,7 +10,7 @@ Routed layout of run B4's first routed database, with fill, streamed to GDS (RTL
 
 ## Status
 
-The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B4 (flow of commit f594b9d) is the current pass: the clock trunks now reach met3 and met4 after routing, the clock pin buffers stay at their pins, and the link_clk logic sits in the north band. Its routed clocks meet every skew, insertion and Gray-bus target in all three modes at ss, tt and ff. B4's first routed database (before the antenna rounds, which were still running) had a whole `signoff run`; B3's figures stand below where B4 has not measured; every miss stands in `signoff/pending` with its figure. Records: runs/backend_fourth_pass.rst (B4) and runs/backend_third_pass.rst (B3).
+The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B4 (flow of commit f594b9d) holds the latest sign-off figures: its clock trunks reach met3 and met4 after routing, the clock pin buffers stay at their pins, the link_clk logic sits in the north band, and its routed clocks meet every skew, insertion and Gray-bus target in all three modes at ss, tt and ff. B4's first routed database (before the antenna rounds) had a whole `signoff run`; B3's figures stand below where B4 has not measured; every miss stands in `signoff/pending` with its figure. Run B5 (flow of commit 63b6814) repairs slew and capacitance on the final global routes: worst setup on those routes went from -3.092 ns (B4) to -1.778 ns. It was begun as `make signoff` from a clean clone, which rebuilt every stage up to the clock tree bit for bit as B4's and stopped in global routing (GRT-0232, congestion after setup repair on the final routes); B5 went on in the working build, and its detailed route was still running at this commit. Records: runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4) and runs/backend_third_pass.rst (B3).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -26,9 +26,9 @@ The design is **not signed off**. RTL, bench, models, constraints and the whole 
 | starting utilization | 46% | 46.2%; 49.2% routed (B3) | `make check-floorplan` |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
 | scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on B3's final netlist | `make check-scan` |
-| global route | no overflow | 0 overflow (B4) | flow log |
+| global route | no overflow | 0 overflow (B4, B5) | flow log |
 | detailed route | no violation | 0 router violations (B4, 82 min) | flow log |
-| setup slack, func_high, ss, flow estimates | 0 | B4: -0.144 ns placed; -0.037 ns after the tree; -3.092 ns on the final global routes (flag pins into the occupancy registers) | flow logs |
+| setup slack, func_high, ss, flow estimates | 0 | B4: -0.144 ns placed; -0.037 ns after the tree; -3.092 ns on the final global routes (flag pins into the occupancy registers). B5: -1.778 ns on the final global routes after slew and capacitance repair there (same tree) | flow logs, commit 63b6814 |
 | core_clk skew / insertion | 0.6 / 3.5 ns from the selection's input, every mode and corner | B4 routed: 0.531 / 2.876 ns at ss in func_high, 3.200 ns insertion in scan shift; tt 0.356 / 1.702, ff 0.287 / 1.233 (B3 routed: 1.991 / 4.482 at ss) | `make check-clocks CLOCK_STAGE=5_route_first` |
 | link_clk skew / insertion | 0.6 / 3.0 ns | B4 routed: 0.407 / 2.697 ns at ss (B3: 1.060 / 3.497) | same |
 | Gray bus skew | 2 ns | B4 routed: 1.180 ns at ss, 1.244 ns in scan shift (B3: 2.054 in func_low) | same |
@@ -47,7 +47,7 @@ The design is **not signed off**. RTL, bench, models, constraints and the whole 
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, in the order they are worked: the flag-to-occupancy paths of the sequencer (the first OR of each group is a small gate that drives a long wire to the rest of the tree; repair on placement parasitics does not see it), the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`), recovery of the reset tree in scan shift and scan shift hold (0.15 ns), clock-pin slew at tt on 31 pins, the 2 npc.2 markers, the antenna rounds after detailed routing (B4's had not ended at this commit), mutant 98, which no test at the ports has killed, and the remaining sign-off misses in `signoff/pending`. Release 1.0 has not been made: no whole `signoff run` has passed, and `make signoff` from a clean clone has not been recorded yet.
+Open items, in the order they are worked: the flag-to-occupancy paths of the sequencer (the first OR of each group is a small gate that drives a long wire to the rest of the tree; B5's repair on the final routes took them to -1.778 ns, and setup repair there could not be routed again, so the OR cone must be placed beside its pins); clock-pin slew at tt on 31 pins (four leaf nets of the SRAM field's taps, each spread over 500 to 1,000 um of bank write registers; the tree needs a tap per SRAM or repeaters on those leaves); recovery of the reset tree in scan shift and scan shift hold (0.15 ns); the antenna rounds after detailed routing, each a whole detailed route; the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`); the 2 npc.2 markers (and2_0 now padded, not yet seen on a routed database); mutant 98, which no test at the ports has killed; and the remaining sign-off misses in `signoff/pending`. Release 1.0 has not been made: no whole `signoff run` has passed, and `make signoff` from a clean clone has not yet run to its end (the one begun on commit 057f851 stopped in global routing; runs/backend_fifth_pass.rst).
 
 ## Using the repository
 
