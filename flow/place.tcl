@@ -37,6 +37,72 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers moved to their pins: $moved"
 
+# FLAG GROUPS BESIDE THEIR PINS
+# Each group-occupancy register of a sequencer takes the OR of 16 flag pins,
+# which arrive 6.0 ns into the cycle. Global placement left the first gate of
+# each OR by its pins and the rest of the cone by the register and the
+# encoder, so that one small gate drove the group's wire across the band: in
+# run B4 sign-off read -6.56 ns on these paths, and in run B5 they stayed at
+# -1.78 ns on the final global routes after repair there. Each register and
+# the gates that feed only it are moved beside the middle of the group's port
+# buffers, FLAG_GROUP_RISE um above them, and legalized there; the register's
+# own output has the whole cycle to reach the encoder. On a trial global route
+# of the placed block the flag paths gained 1.1 ns and the register's output
+# paths lost 0.33 ns (back end, fifth pass: flag groups beside their pins).
+proc flag_groups {block} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set rise [expr {round($::env(FLAG_GROUP_RISE) * $dbu)}]
+  set groups 0
+  set moved 0
+  foreach reg [$block getInsts] {
+    if {![regexp {u_sequencer\.input_occupancy\\?\[[0-9]+\\?\]_reg$} [$reg getName]]} continue
+    set cone [list $reg]
+    set seen {}
+    set xs {}
+    set ys {}
+    set pending {}
+    foreach term [$reg getITerms] {
+      if {[$term isInputSignal] && ![$term isClocked] && [$term getNet] ne "NULL"} { lappend pending [$term getNet] }
+    }
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      if {[dict exists $seen [$source getName]]} continue
+      dict set seen [$source getName] 1
+      if {[regexp {^input[0-9]+$} [$source getName]]} {
+        lassign [$source getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        continue
+      }
+      # Only gates whose one load lies in the cone.
+      if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock] || [$source isDoNotTouch]} continue
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+      lappend cone $source
+      foreach term [$source getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend pending [$term getNet] }
+      }
+    }
+    if {[llength $xs] < 8} {
+      puts "flag groups: [$reg getName] reaches [llength $xs] flag buffers, left in place"
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {[tcl::mathfunc::max {*}$ys] + $rise}]
+    foreach inst $cone {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+    incr groups
+  }
+  puts "flag groups: $groups registers and their cones beside their pins, $moved cells moved"
+}
+flag_groups $block
+
 # SRAM INPUT BUFFERS
 # Each SRAM signal input gets a buffer just outside the halo, in line with
 # its pin, so that the wire into the pin is a few microns long. The macro's

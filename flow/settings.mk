@@ -34,5 +34,8 @@ export STRAP_PITCH ?= 27.2
 # placement (48 passes).
 export PLACE_DENSITY ?= 0.45
 export PLACE_ROUTABILITY ?= 0
+# Height above the flag port buffers at which each group-occupancy register
+# and its OR cone are put before legalization, in um
+export FLAG_GROUP_RISE ?= 10
 export MAX_SCAN_CHAIN ?= 1000
 export SETUP_MARGIN_NS ?= 0.0

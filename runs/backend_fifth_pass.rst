@@ -145,6 +145,56 @@ Detailed route and sign-off of B5
 The detailed route of B5 started after its global route and was still
 running when this record was written; its figures are not in this record.
 
+Flag groups beside their pins (trial)
+------------------------------------
+
+A step in the placement stage (``flow/place.tcl``, after the port buffers are
+moved to their pins) now finds each of the 80 group-occupancy registers of
+the two sequencers and the gates that feed only it, back to the flag port
+buffers, and moves them beside the middle of the group's port buffers,
+``FLAG_GROUP_RISE`` (10 um) above them, before legalization: 80 registers
+and 500 gates. It was tried on B4's global-placement database (identical to
+B5's) in a scratch folder with 3 threads, and each placed database was
+given one global route with ideal clocks (no tree) to compare the two sides
+of the register. A second form moved the gates only and left the register
+where placement put it.
+
+.. list-table:: Worst setup slack at ss, func_high, ideal clocks (ns)
+   :header-rows: 1
+
+   * - placement
+     - into ``input_occupancy``, placed
+     - from ``input_occupancy``, placed
+     - into, global route
+     - from, global route
+     - block WNS / TNS, global route
+   * - as in B4 and B5
+     - +0.030
+     - +0.189
+     - -0.209
+     - -0.430
+     - -1.324 / -91.7
+   * - gates and register beside the pins
+     - +0.943
+     - -0.140
+     - +0.909
+     - -0.761
+     - -1.324 / -100.4
+   * - gates only beside the pins
+     - -0.278
+     - +0.160
+     - -0.464
+     - -0.493
+     - -1.324 / -99.7
+
+With the register beside its pins the flag paths gain 1.1 ns on the trial
+route, and the register's output paths, which have the whole cycle for
+the encoder's logic, lose 0.33 ns; the block's worst path lies elsewhere
+(-1.324 ns in both). With the gates alone, the last gate of each cone
+drives the long wire and the flag paths get worse. The first form went into the
+flow together with this section; it has not yet been through the tree, the
+repair after it or detailed routing, and B5 was placed without it.
+
 What B5 leaves for the next pass
 --------------------------------
 
@@ -152,10 +202,8 @@ What B5 leaves for the next pass
   took them from -3.107 to -1.778 ns, and the setup repair that took them to
   -1.106 ns could not be routed again. The cause is the placement of each
   group's 16-input OR: its first gate stands by the pins and the rest near
-  the register and the encoder. The next pass places each group's OR cone
-  and its register beside the group's 16 flag pins after global placement,
-  found by query from ``input_occupancy``, as the link_clk logic is lifted
-  into the north band.
+  the register and the encoder. The next pass runs with the flag groups
+  beside their pins (above) and measures them through routing.
 * Clock-pin slew at tt: a tap of its own for each SRAM's write registers, or
   repeaters on the field taps' long leaf wires (see above).
 * Antennas: the diodes on the final routes are measured only after detailed
