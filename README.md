@@ -10,7 +10,7 @@ Routed layout of run B4's first routed database, with fill, streamed to GDS (RTL
 
 ## Status
 
-The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B4 (flow of commit f594b9d) holds the latest sign-off figures: its clock trunks reach met3 and met4 after routing, the clock pin buffers stay at their pins, the link_clk logic sits in the north band, and its routed clocks meet every skew, insertion and Gray-bus target in all three modes at ss, tt and ff. B4's first routed database (before the antenna rounds) had a whole `signoff run`; B3's figures stand below where B4 has not measured; every miss stands in `signoff/pending` with its figure. Run B5 (flow of commit 63b6814) repairs slew and capacitance on the final global routes: worst setup on those routes went from -3.092 ns (B4) to -1.778 ns. It was begun as `make signoff` from a clean clone, which rebuilt every stage up to the clock tree bit for bit as B4's and stopped in global routing (GRT-0232, congestion after setup repair on the final routes); B5 went on in the working build, and its detailed route was still running at this commit. Records: runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4) and runs/backend_third_pass.rst (B3).
+The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B4 (flow of commit f594b9d) holds the latest sign-off figures: its clock trunks reach met3 and met4 after routing, the clock pin buffers stay at their pins, the link_clk logic sits in the north band, and its routed clocks meet every skew, insertion and Gray-bus target in all three modes at ss, tt and ff. B4's first routed database (before the antenna rounds) had a whole `signoff run`; B3's figures stand below where B4 has not measured; every miss stands in `signoff/pending` with its figure. Run B5 (flow of commit 63b6814) repairs slew and capacitance on the final global routes: worst setup on those routes went from -3.092 ns (B4) to -1.778 ns. It was begun as `make signoff` from a clean clone, which rebuilt every stage up to the clock tree bit for bit as B4's and stopped in global routing (GRT-0232, congestion after setup repair on the final routes); B5 went on in the working build, where the diodes on its final routes (4,871) were still being routed in when this was written, so B5 has no routed figures yet. Since B5, placement puts each group-occupancy register and its OR cone beside the group's flag pins (commit b201fb7): on a trial global route of the placed block the flag paths went from -0.209 to +0.909 ns and the register's output paths from -0.430 to -0.761 ns (ideal clocks); it has not been routed yet. Records: runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4) and runs/backend_third_pass.rst (B3).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The design is **not signed off**. RTL, bench, models, constraints and the whole 
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, in the order they are worked: the flag-to-occupancy paths of the sequencer (the first OR of each group is a small gate that drives a long wire to the rest of the tree; B5's repair on the final routes took them to -1.778 ns, and setup repair there could not be routed again, so the OR cone must be placed beside its pins); clock-pin slew at tt on 31 pins (four leaf nets of the SRAM field's taps, each spread over 500 to 1,000 um of bank write registers; the tree needs a tap per SRAM or repeaters on those leaves); recovery of the reset tree in scan shift and scan shift hold (0.15 ns); the antenna rounds after detailed routing, each a whole detailed route; the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`); the 2 npc.2 markers (and2_0 now padded, not yet seen on a routed database); mutant 98, which no test at the ports has killed; and the remaining sign-off misses in `signoff/pending`. Release 1.0 has not been made: no whole `signoff run` has passed, and `make signoff` from a clean clone has not yet run to its end (the one begun on commit 057f851 stopped in global routing; runs/backend_fifth_pass.rst).
+Open items, in the order they are worked: the flag-to-occupancy paths of the sequencer (the first OR of each group is a small gate that drives a long wire to the rest of the tree; B5's repair on the final routes took them to -1.778 ns, and setup repair there could not be routed again; the cones and registers are now placed beside their pins, measured so far only on a trial global route); clock-pin slew at tt on 31 pins (four leaf nets of the SRAM field's taps, each spread over 500 to 1,000 um of bank write registers; the tree needs a tap per SRAM or repeaters on those leaves); recovery of the reset tree in scan shift and scan shift hold (0.15 ns); the antenna rounds after detailed routing, each a whole detailed route; the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`); the 2 npc.2 markers (and2_0 now padded, not yet seen on a routed database); mutant 98, which no test at the ports has killed; and the remaining sign-off misses in `signoff/pending`. Release 1.0 has not been made: no whole `signoff run` has passed, and `make signoff` from a clean clone has not yet run to its end (the one begun on commit 057f851 stopped in global routing; runs/backend_fifth_pass.rst).
 
 ## Using the repository
 
