@@ -10,9 +10,13 @@ checks the abstract and the models, and lists the views in a manifest.
 ``make signoff`` builds them as part of the full run. None of the views is
 committed.
 
-The figures below come from run B3, the routed database of commit a806d23's
-flow. Run B3 is not signed off, and every figure that rests on the SRAMs'
-typical-only timing view is an estimate.
+The margins at the pins below come from run B4's views: its first routed
+database (before its antenna round) taken through fill and streaming, with
+the flow of commit f594b9d, and ``make handoff`` of the same scripts as
+commit bf5a68d. The clock tree paths and the sizes come from run B3, the
+routed database of commit a806d23's flow. Neither run is signed off, and
+every figure that rests on the SRAMs' typical-only timing view is an
+estimate.
 
 Views
 -----
@@ -304,7 +308,7 @@ model, and fails when a model is missing or cannot be read, or when a
 budgeted pin has no setup or no hold check. It reports negative margins
 without failing on them.
 
-.. list-table:: Worst margins at the pins, run B3 (not signed off; estimates)
+.. list-table:: Worst margins at the pins, run B4 (not signed off; estimates)
    :header-rows: 1
 
    * - mode
@@ -315,60 +319,60 @@ without failing on them.
      - at
    * - ``func_high``
      - slow
-     - -1.552
-     - ``arr0_flags[17]``
-     - -0.934
-     - ``arr0_flags[152]``
+     - -5.857
+     - ``arr0_flags[355]``
+     - 0.667
+     - ``arr0_seg_valid``
    * - ``func_high``
      - typical
-     - 1.265
-     - ``arr0_flags[17]``
-     - -0.800
-     - ``arr0_flags[152]``
+     - -1.745
+     - ``arr0_flags[355]``
+     - 0.324
+     - ``arr0_seg_valid``
    * - ``func_high``
      - fast
-     - 2.558
-     - ``arr0_flags[17]``
-     - -0.496
+     - 0.760
+     - ``arr0_flags[355]``
+     - 0.173
      - ``arr0_flags[152]``
    * - ``func_low``
      - slow
-     - 2.645
-     - ``csi_data[7]``
-     - -0.934
-     - ``arr0_flags[152]``
+     - 2.604
+     - ``csi_data[62]``
+     - 0.667
+     - ``arr0_seg_valid``
    * - ``func_low``
      - typical
-     - 3.703
-     - ``csi_data[7]``
-     - -0.800
-     - ``arr0_flags[152]``
+     - 3.785
+     - ``csi_data[62]``
+     - 0.324
+     - ``arr0_seg_valid``
    * - ``func_low``
      - fast
-     - 4.192
-     - ``csi_data[7]``
-     - -0.496
+     - 4.258
+     - ``csi_data[62]``
+     - 0.173
      - ``arr0_flags[152]``
    * - ``scan_shift``
      - slow
-     - 22.006
-     - ``ring_in_valid``
-     - -0.943
-     - ``scan_in[3]``
+     - 21.357
+     - ``scan_in[15]``
+     - 0.247
+     - ``scan_in[0]``
    * - ``scan_shift``
      - typical
-     - 25.042
-     - ``scan_out[2]``
-     - -0.800
-     - ``arr0_flags[152]``
+     - 23.879
+     - ``scan_in[15]``
+     - 0.097
+     - ``scan_in[0]``
    * - ``scan_shift``
      - fast
-     - 26.396
-     - ``scan_out[2]``
-     - -0.496
-     - ``arr0_flags[152]``
+     - 25.694
+     - ``scan_in[15]``
+     - 0.014
+     - ``scan_in[0]``
 
-.. list-table:: Worst margin of each interface over the nine models (ns)
+.. list-table:: Worst margin of each interface over the nine models, run B4 (ns)
    :header-rows: 1
 
    * - interface
@@ -377,57 +381,60 @@ without failing on them.
      - hold
      - model
    * - array inputs
-     - -1.552
+     - -5.857
      - ``func_high``, slow
-     - -0.934
-     - ``func_high``, slow
+     - 0.173
+     - ``func_high``, fast
    * - array outputs
-     - 4.677
+     - 4.606
      - ``func_high``, slow
-     - 0.373
+     - 0.427
      - ``func_high``, fast
    * - ``csi_pull``
      - 4.790
      - ``func_high``, slow
-     - 0.203
+     - 0.188
      - ``scan_shift``, fast
    * - ``csi_*`` outputs
-     - 2.645
+     - 2.604
      - ``func_high``, slow
-     - 0.374
+     - 0.461
      - ``func_high``, fast
    * - ring inputs
-     - 22.006
+     - 22.972
      - ``scan_shift``, slow
-     - 0.425
+     - 0.421
      - ``func_high``, fast
    * - ring outputs
-     - 27.287
+     - 26.317
      - ``scan_shift``, slow
-     - 0.210
+     - 0.550
      - ``scan_shift``, fast
    * - ``scan_in``
-     - 23.728
+     - 21.357
      - ``scan_shift``, slow
-     - -0.943
-     - ``scan_shift``, slow
+     - 0.014
+     - ``scan_shift``, fast
    * - ``scan_out``
-     - 22.327
+     - 23.143
      - ``scan_shift``, slow
-     - 0.205
+     - 0.976
      - ``scan_shift``, fast
 
-The array inputs miss both ways on run B3. Setup misses in high rate at the
-slow corner, where the flags pass the 16-input OR into the group-occupancy
-registers. Hold misses in every mode by up to 0.934 ns, because the flag
-input registers get core_clk later than ``arr_clk`` leaves the block, and
-the array may change the flags at once after its edge. ``scan_in[3]``
-misses hold in scan shift in the same way. Timing the netlist with the
-``func_high`` SDC and the slow SPEF in OpenSTA gives the same two paths,
--1.95 ns of setup into ``input_occupancy[2]`` and -1.11 ns of hold into
-``input_flags[152]`` of channel 0, with the SDC's derates and driving cells
-on top of the model's figures. The check was seen to fail on a truncated
-model, on a file that is not Liberty and on missing models.
+On run B4 the array inputs miss setup in high rate at the slow corner
+(-5.857 ns) and at the typical corner (-1.745 ns), where the flags pass the
+16-input OR into the group-occupancy registers, whose first gate drove a
+long wire after the final global route; sign-off read -6.564 ns on the same
+path. Hold now has margin at every pin in every model (at least 0.014 ns, at
+``scan_in[0]`` in scan shift at the fast corner; on run B3 the flags missed
+by up to 0.934 ns), since the trunks hold core_clk's arrival at the flag
+registers near ``arr_clk``'s. Sign-off reads a scan shift hold miss of
+0.154 ns at ``scan_in[0]`` on the same database, with the SDC's driving
+cells, derates and uncertainty, which the model does not carry; the two
+figures have not been reconciled further. The LEF check passed on B4's
+views (1,431 signal pins, 67 in the north order file, GDS compared). The
+check was seen to fail on a truncated model, on a file that is not Liberty
+and on missing models.
 
 What the views leave out
 ------------------------
