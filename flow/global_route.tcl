@@ -75,7 +75,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electric
 # final routes' own parasitics; the repair routes each net that it changes
 # again, and the legalized cells are routed again incrementally (22 minutes
 # in run B5, 311 buffers). Setup repair is not made on these routes: in run
-# B5 it took the worst path from -1.666 to -1.106 ns, and the route after it
+# B5 it took the worst path from -1.778 to -1.106 ns, and the route after it
 # failed every way tried. Incrementally, opened before the repair, it stopped
 # at the first move with GRT-0228 (an edge usage of 65535); opened around
 # legalization only, it ended with GRT-0232 after 27 minutes; and a route

@@ -97,7 +97,8 @@ changed.
 
 In that second form the incremental routes took the time. The one after slew
 and capacitance repair (legalization of 311 new buffers) ran 22 minutes in the router's maze stage on one thread. Setup repair
-then took the worst path from -1.666 to -1.106 ns (137 buffers inserted, 37
+then took the worst path, the flag pins into channel 0's
+``input_occupancy[5]``, from -1.778 to -1.106 ns (137 buffers inserted, 37
 removed, 205 cells sized up, 63 pin swaps; RSZ-0062, six endpoints left),
 and the incremental route after its legalization ended after 27 minutes
 with::
@@ -142,8 +143,11 @@ Global route of B5
 Detailed route and sign-off of B5
 ---------------------------------
 
-The detailed route of B5 started after its global route and was still
-running when this record was written; its figures are not in this record.
+When this record was written, B5's global route was still routing in the
+diodes of the final routes: after the legalization of 4,871 diodes, the
+router's incremental route had run for over an hour in its maze stage on one
+thread. B5's detailed route and sign-off are not in this record, and the
+latest sign-off figures remain B4's.
 
 Flag groups beside their pins (trial)
 ------------------------------------
@@ -198,17 +202,20 @@ repair after it or detailed routing, and B5 was placed without it.
 What B5 leaves for the next pass
 --------------------------------
 
-* The flag paths into the occupancy registers. Repair on the final routes
-  took them from -3.107 to -1.778 ns, and the setup repair that took them to
+* The flag paths into the occupancy registers. Repair of slew and
+  capacitance on the final routes took them from -3.107 to -1.778 ns (the
+  block's worst path before and after), and the setup repair that took them to
   -1.106 ns could not be routed again. The cause is the placement of each
   group's 16-input OR: its first gate stands by the pins and the rest near
   the register and the encoder. The next pass runs with the flag groups
   beside their pins (above) and measures them through routing.
 * Clock-pin slew at tt: a tap of its own for each SRAM's write registers, or
   repeaters on the field taps' long leaf wires (see above).
-* Antennas: the diodes on the final routes are measured only after detailed
-  routing; each round there costs a whole detailed route.
-* ``make signoff`` from a clean clone: about 22 minutes to the tree, 60 to
-  70 minutes of global route in the form of commit 63b6814, 80 to 115
+* Antennas: diodes on the final routes cost an incremental route of their
+  own after legalization (over an hour for 4,871 diodes in B5), and a round
+  after detailed routing costs a whole detailed route. Fewer long nets into
+  the rule, or a cheaper way to add the diodes, is needed.
+* ``make signoff`` from a clean clone: about 22 minutes to the tree, well
+  over two hours of global route in the form of commit 63b6814, 80 to 115
   minutes of detailed route, and about 95 minutes of sign-off with 4 cores
   in run B4; it has not yet run to its end in one session.
