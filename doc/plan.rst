@@ -209,6 +209,12 @@ after the final global route each trunk run longer than four gcells on met1
 or met2 is moved to met3 (along x) or met4 (along y), where the wire has a
 fifth of the resistance.
 
+Slew and capacitance are repaired on the final global routes' own
+parasitics before detailed routing, and the diodes of the final routes go in
+there too, since a round of diodes after detailed routing routes every net
+again. Setup is repaired on placement parasitics: a setup repair on the
+final routes could not be routed again.
+
 Every crossing has a synchronizer behind a wrapper and a bound of at most
 10 ns (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
 The timestamp's Gray bus must keep its bit-to-bit skew within 2 ns.
@@ -234,6 +240,10 @@ its read ports the north band.
 * The south band holds both channels' sequencer, skid, encoder, crossbar and
   packer, channel 0 in the west half and channel 1 in the east half, each
   above its own 641 flag pins. The 1,280 flags never leave this band.
+  Each group-occupancy register of a sequencer and the gates of its 16-input
+  OR are placed beside the group's flag pins, after global placement, so
+  that the flags' OR never crosses the band; the register's output has the
+  whole cycle to reach the encoder.
 * The north band holds the readers, the merger and the ``csi_*`` registers
   beside their pins. Global placement pulls part of this logic towards the
   writers it crosses to, so after it the link_clk registers and their logic
