@@ -211,6 +211,14 @@ What B5 leaves for the next pass
   beside their pins (above) and measures them through routing.
 * Clock-pin slew at tt: a tap of its own for each SRAM's write registers, or
   repeaters on the field taps' long leaf wires (see above).
+* Recovery in scan shift (rst_n into the banks' RESET_B pins within its
+  10 ns bound). Read on B4's placed database in scan shift at ss: +0.850 ns,
+  of which 2.08 ns from the pin to the test multiplexer and 6.88 ns in a
+  chain of twelve buf_16 in series that placement's slew repair built on
+  the core reset net (2,208 RESET_B and SET_B pins in the block). Routed,
+  the pin-to-multiplexer part grew to 6.33 ns (a 3.36 ns stage on a long
+  wire), which B5's slew repair on the final routes is meant to remove; the
+  chain wants a balanced buffer tree in its place (about three levels).
 * Antennas: diodes on the final routes cost an incremental route of their
   own after legalization (over an hour for 4,871 diodes in B5), and a round
   after detailed routing costs a whole detailed route. Fewer long nets into
