@@ -30,9 +30,11 @@ export GRT_ALLOW_CONGESTION ?= 0
 # Antenna ratio margin, in percent, of the diodes put in on the final global
 # routes, which the detailed router makes somewhat longer
 export GRT_ANTENNA_MARGIN ?= 50
-# Rounds of diodes and a new detailed route after detailed routing; each is a
-# whole detailed route
-export ROUTE_ANTENNA_ROUNDS ?= 1
+# Rounds of diodes and a new detailed route after detailed routing. Each is a
+# whole detailed route (run B4: 113 minutes for one round), which the release
+# run's time cannot hold, so none is made by default; the nets that still
+# break the rule are reported in 5_route_antenna.txt and by sign-off.
+export ROUTE_ANTENNA_ROUNDS ?= 0
 export DROUTE_END_ITER ?= 64
 # Detailed routes of the ECO before it stops on a pin without access point
 export ECO_ROUTE_ATTEMPTS ?= 12

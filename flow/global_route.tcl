@@ -33,18 +33,9 @@ report_tns -digits 3
 report_wns -digits 3
 report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical_before_repair.txt
 
-# ANTENNAS
-# Diodes go in on the first routes, while a rerouted net costs only a global
-# route. The margin covers the detailed router's longer wires. One round is
-# made here: in run B4 five rounds took 80 minutes for 4,775 diodes, most of
-# them in the first round.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-check_placement -verbose
-connect_supplies
-
 # REPAIR
 # Slew, capacitance and setup at the slow corner are repaired on placement
-# parasitics, with the diodes in. On the global routes' parasitics each
+# parasitics. On the global routes' parasitics each
 # repaired net was routed again at once, and in run B4 the repair after the
 # diodes had not ended after 40 minutes. The final route below gives the
 # repaired netlist its routes.
@@ -66,6 +57,22 @@ estimate_parasitics -global_routing
 report_tns -digits 3
 report_wns -digits 3
 report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical_final_before_repair.txt
+
+# DIODES ON THE FINAL ROUTES
+# One round of jumpers and diodes on the final routes, while they have no
+# overflow, and ahead of the repair below, which then sees the diodes' load.
+# The margin covers the detailed router's longer wires. Run B5 also put
+# diodes on the first routes (3,496, which the final route from scratch
+# laid otherwise: 1,552 nets broke the rule again) and made this round after
+# the repair below, whose incremental route had left a few edges over
+# capacity: the router's reroute of the 4,871 new diodes' nets had not ended
+# after 90 minutes. In run B4, 491 nets broke the rule after detailed routing.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+check_placement -verbose
+connect_supplies
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
 
 # REPAIR ON THE FINAL ROUTES
 # Run B4 repaired only on placement parasitics before this route, which laid
@@ -90,16 +97,6 @@ connect_supplies
 estimate_parasitics -global_routing
 report_tns -digits 3
 report_wns -digits 3
-
-# DIODES ON THE FINAL ROUTES
-# The diodes of the first routes stay where those routes needed them; nets
-# that the final route laid otherwise get theirs here. In run B4, 491 nets
-# broke the rule after detailed routing, and each round there costs a whole
-# detailed route (track assignment over every wire, 38,290 violations after
-# the first pass, 2 left after 113 minutes).
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-check_placement -verbose
-connect_supplies
 
 # TRUNK GUIDES
 # The trunks' long runs are moved to met3 and met4 (flow/trunk_guides.tcl)
