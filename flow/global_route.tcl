@@ -67,8 +67,11 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electric
 # the repair below, whose incremental route had left a few edges over
 # capacity: the router's reroute of the 4,871 new diodes' nets had not ended
 # after 90 minutes. In run B4, 491 nets broke the rule after detailed routing.
+# repair_antennas places its diodes without the padding of conb_1 and and2_0
+# (on B5's tree, two of 6,318 diodes abutted a padded cell and
+# check_placement stopped with DPL-0033); the legalization in the repair
+# below places them, and the placement is checked after it.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-check_placement -verbose
 connect_supplies
 estimate_parasitics -global_routing
 report_tns -digits 3
