@@ -16,6 +16,10 @@ export CTS_CLUSTER_DIAMETER ?= 50
 # to the tree builder
 export CTS_BUFFER_DISTANCE ?= 0
 export CTS_EXTRA ?=
+# Registers a tap of the SRAM field's clock; 0 gives three taps a side along
+# x, whose registers spread over 1.5 mm (run B4: clock-pin slew at tt over
+# 150 ps on 31 pins, all on those taps)
+export CLOCK_FIELD_TAP_SINKS ?= 0
 BACKEND_THREADS ?= 8
 ROUTE_THREADS ?= 12
 
@@ -42,7 +46,7 @@ export ECO_ROUTE_ATTEMPTS ?= 12
 export TRUNK_GUIDE_GCELLS ?= 4
 
 STAGE_VARS_SCAN := $(MAX_SCAN_CHAIN) $(SCAN_CHAINS) $(SCAN_BAND) $(SCAN_DOMAIN_CHAINS)
-STAGE_VARS_CTS := $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_EXTRA)
+STAGE_VARS_CTS := $(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_EXTRA) $(CLOCK_FIELD_TAP_SINKS)
 BACKEND_SETUP := flow/setup.tcl flow/backend_setup.tcl $(SDC_FILE)
 
 $(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/scan.tcl $(SDC_FILE))

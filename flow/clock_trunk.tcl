@@ -86,6 +86,41 @@ proc split_sinks {sinks parts index} {
   return $result
 }
 
+# Parts of sinks along x (index 1) or y (index 2) split wherever a gap
+# between neighbours exceeds the given distance in um
+proc gap_sinks {sinks gap index} {
+  set sorted [lsort -integer -index $index $sinks]
+  set result {}
+  set part {}
+  set last ""
+  foreach sink $sorted {
+    set position [lindex $sink $index]
+    if {$last ne "" && $position - $last > $gap * $::dbu} {
+      lappend result $part
+      set part {}
+    }
+    lappend part $sink
+    set last $position
+  }
+  if {[llength $part]} { lappend result $part }
+  return $result
+}
+
+# The field's registers as tap groups: three of equal count along x on each
+# side, or, with CLOCK_FIELD_TAP_SINKS above 0, one column for each run of
+# registers without a gap of 100 um along x (the banks' write registers sit
+# beside their macros, up to 1.5 mm apart within a third), each split along
+# y into parts of about that many registers.
+proc field_cells {half} {
+  set size [expr {[info exists ::env(CLOCK_FIELD_TAP_SINKS)] ? $::env(CLOCK_FIELD_TAP_SINKS) : 0}]
+  if {$size <= 0} { return [split_sinks $half 3 1] }
+  set cells {}
+  foreach column [gap_sinks $half 100 1] {
+    lappend cells {*}[split_sinks $column [expr {max(1, round([llength $column] / double($size)))}] 2]
+  }
+  return $cells
+}
+
 # The tree builder puts its root buffer at the driver of a tap net, so each
 # tap stands at the centroid of its sinks.
 proc tap {name master sinks input} {
@@ -227,7 +262,7 @@ foreach side {west east} offset {-5 5} {
   }
   set field_net [trunk_cell core_clk_field_$side $inverter [expr {$crossing_x + $offset * $dbu}] $crossing_y $field_spine]
   set cell_index 0
-  foreach cell [split_sinks $half 3 1] {
+  foreach cell [field_cells $half] {
     tap core_clk_tap_field_${side}_$cell_index $tap_inverter $cell $field_net
     incr cell_index
   }
