@@ -251,6 +251,18 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
 }
 set crossing_y [expr {($field_bottom + $field_top) / 2}]
 set field_spine [trunk_cell core_clk_spine_field $inverter $root_x [expr {$root_y + 5 * $dbu}] $root_net]
+# Taps of about CLOCK_FIELD_TAP_SINKS registers get fewer tree levels below
+# them than the band's taps of about 100: on run B6's placement the field's
+# registers came at 3.84 to 4.03 ns at ss and the band's at 4.03 to 4.34 ns
+# (skew 0.494 ns). A pair of inverters beside the root, a clkinv_4 driving a
+# clkinv_16, delays the whole field branch by about 0.23 ns (field 4.07 to
+# 4.25 ns, skew 0.310 ns); a clkinv_2 first gave 0.38 ns and a clkinv_1
+# 0.74 ns.
+if {[info exists ::env(CLOCK_FIELD_TAP_SINKS)] && $::env(CLOCK_FIELD_TAP_SINKS) > 0} {
+  set field_delay [trunk_cell core_clk_delay_field [$db findMaster sky130_fd_sc_hd__clkinv_4] \
+    $root_x [expr {$root_y + 10 * $dbu}] $field_spine]
+  set field_spine [trunk_cell core_clk_spine_field_delayed $inverter $root_x [expr {$root_y + 15 * $dbu}] $field_delay]
+}
 foreach side {west east} offset {-5 5} {
   set half {}
   set write_clocks {}

@@ -71,8 +71,15 @@ report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electric
 # (on B5's tree, two of 6,318 diodes abutted a padded cell and
 # check_placement stopped with DPL-0033); the legalization in the repair
 # below places them, and the placement is checked after it.
+# Its placement of the diodes also moves other cells off their routes: in
+# the release run's first try, the parasitics read after it missed routes to
+# 19 pins, and the repair below stopped at once with EST-0104 (inconsistent
+# parasitics state). The netlist with its diodes is therefore routed once
+# more from scratch before the repair, as the repaired netlist is above.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 connect_supplies
+global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_options \
+  -congestion_report_file $reports/5_1_congestion_diodes.rpt
 estimate_parasitics -global_routing
 report_tns -digits 3
 report_wns -digits 3

@@ -1,0 +1,130 @@
+Back end, sixth pass
+====================
+
+Run B6 is the release run: ``make signoff NUM_THREADS=8`` in a clean clone
+of commit ace1b11 with an empty build folder, which rebuilds every stage
+from the frozen RTL (commit 2ef5425) to GDS, writes the hand-off views, runs
+the whole ``signoff run`` with ``--record`` and the project's own checks.
+Timing in the flow's sessions is at ss_100C_1v60 in func_high unless it
+says otherwise. Figures that involve an SRAM rest on its typical view and
+are estimates.
+
+Changes since B5
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - change
+     - reason
+   * - placement
+     - each group-occupancy register and the gates that feed only it stand
+       beside the group's flag port buffers (commit b201fb7)
+     - B5's worst path ran from the flag pins through a 16-input OR whose
+       later gates stood near the encoder, up to 1 mm away
+       (runs/backend_fifth_pass.rst, trial figures there)
+   * - global route
+     - one round of diodes, on the final routes, before their slew and
+       capacitance repair; the diodes are legalized with the repair's
+       buffers in the one incremental route (commits 72b6c2c, ace1b11)
+     - B5's diodes after the repair cost an incremental route of their own
+       that had not ended after 90 minutes
+   * - detailed route
+     - no antenna round after detailed routing by default
+       (``ROUTE_ANTENNA_ROUNDS = 0``)
+     - each round is a whole detailed route (B4: 113 minutes for one), which
+       the release run's time cannot hold; the nets that still break the
+       rule are reported by sign-off
+
+Global route of the new form on B5's tree
+-----------------------------------------
+
+Before the release run, the global-route stage of commits 72b6c2c and
+ace1b11 was run on B5's clock-tree database (placed without the flag
+groups) in a scratch folder with 6 threads and the slow corner only.
+
+The first try (commit 72b6c2c) stopped after 20 minutes at the
+``check_placement`` that followed the diodes::
+
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Two of the 6,318 diodes abutted a ``conb_1`` or ``and2_0``, whose padding
+``repair_antennas`` does not read. The second try (commit ace1b11) leaves
+the diodes to the legalization inside the electrical repair's incremental
+route and checks the placement after it:
+
+.. list-table:: Global route stage on B5's tree, commit ace1b11, 6 threads
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first route
+     - 6 minutes; -2.245 ns, TNS -98.7 ns (as B5)
+   * - repair on placement parasitics
+     - 5 buffers, 15 cells resized
+   * - final route from scratch
+     - -2.711 ns, TNS -136.2 ns
+   * - one round of diodes on the final routes, 50% margin
+     - 1,920 violations; 869 jumpers on 704 nets; 1,322 nets left for
+       diodes, 6,318 diodes; about 20 minutes after the stage's start
+   * - after the diodes
+     - -2.533 ns, TNS -156.8 ns
+   * - slew and capacitance repair and its incremental route
+     - running when the machine that held the scratch folder was stopped;
+       no result
+
+Field taps by register columns (trial)
+--------------------------------------
+
+Run B4's clock pins over 150 ps at tt all hung on the SRAM field's taps,
+three a side, each over about a third of the field's bank write registers
+(x 387 to 1,847 um for ``field_west_2``). ``CLOCK_FIELD_TAP_SINKS`` (commit
+cd81cab and the commit of this record; 0, the default, keeps three taps a
+side) splits each side's field registers into columns wherever two
+neighbours along x stand more than 100 um apart, and each column along y
+into taps of about that many registers. The trial ran the tree stage with
+``CLOCK_FIELD_TAP_SINKS = 12`` on the release run's ``3_scan.odb`` (commit
+ace1b11, below) in the working build with 3 to 6 threads. With 12 the field
+gets 13 register taps (2 to 12 registers each) where it had 6 of 14 to 17.
+
+The first form left the field branch as it was. Its registers then came
+early: the tree builder puts fewer levels below a tap of 2 to 12 registers
+than below the band's taps of about 100. A pair of inverters beside the
+root delays the whole field branch; the first inverter's size sets the
+delay. Latency at ss, func_high, midway between early and late, placement
+estimates, by the analysis script's grouping of register clock pins by tap:
+
+.. list-table:: Tree stage on B6's placement, ss, func_high (ns)
+   :header-rows: 1
+
+   * - tree
+     - band registers
+     - field registers
+     - SRAM write clocks
+     - core_clk skew
+   * - three field taps a side (release flow)
+     - 4.026 to 4.336
+     - 3.909 to 4.283
+     - 3.834 to 3.920
+     - 0.426
+   * - taps of about 12, no delay
+     - 4.026 to 4.336
+     - 3.842 to 4.025
+     - 3.941 to 4.028
+     - 0.494
+   * - taps of about 12, clkinv_1 then clkinv_16
+     - 4.026 to 4.336
+     - 4.586 to 4.770
+     - 4.686 to 4.773
+     - not run (field 0.43 ns late)
+   * - taps of about 12, clkinv_2 then clkinv_16
+     - 4.026 to 4.336
+     - 4.225 to 4.408
+     - 4.324 to 4.411
+     - 0.382 (from the grouping)
+   * - taps of about 12, clkinv_4 then clkinv_16
+     - 4.026 to 4.336
+     - 4.071 to 4.254
+     - 4.170 to 4.257
+     - 0.310
