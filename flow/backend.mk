@@ -16,10 +16,13 @@ export CTS_CLUSTER_DIAMETER ?= 50
 # to the tree builder
 export CTS_BUFFER_DISTANCE ?= 0
 export CTS_EXTRA ?=
-# Registers a tap of the SRAM field's clock; 0 gives three taps a side along
-# x, whose registers spread over 1.5 mm (run B4: clock-pin slew at tt over
-# 150 ps on 31 pins, all on those taps)
-export CLOCK_FIELD_TAP_SINKS ?= 0
+# Registers a tap of the SRAM field's clock, in columns of registers
+# (flow/clock_trunk.tcl). 0 gives three taps a side along x, whose registers
+# spread over 1.5 mm: run B4 had clock-pin slew at tt over 150 ps on 31 pins,
+# all on those taps. With 12, on run B6's placement, no clock pin was over
+# 150 ps at tt (31 with 0) and core_clk skew at ss fell from 0.426 to
+# 0.310 ns (placement estimates; the first global route gave 0 and 28 pins).
+export CLOCK_FIELD_TAP_SINKS ?= 12
 BACKEND_THREADS ?= 8
 ROUTE_THREADS ?= 12
 
