@@ -2,9 +2,12 @@ Back end, sixth pass
 ====================
 
 Run B6 is the release run: ``make signoff NUM_THREADS=8`` in a clean clone
-of commit ace1b11 with an empty build folder, which rebuilds every stage
-from the frozen RTL (commit 2ef5425) to GDS, writes the hand-off views, runs
-the whole ``signoff run`` with ``--record`` and the project's own checks.
+with an empty build folder, which rebuilds every stage from the frozen RTL
+(commit 2ef5425) to GDS, writes the hand-off views, runs the whole
+``signoff run`` with ``--record`` and the project's own checks. Its first
+try, on commit ace1b11, stopped in global routing (below); the run of record
+is the second, on commit ce7cb4b, again from a new clone and an empty build
+folder.
 Timing in the flow's sessions is at ss_100C_1v60 in func_high unless it
 says otherwise. Figures that involve an SRAM rest on its typical view and
 are estimates.
@@ -128,3 +131,74 @@ estimates, by the analysis script's grouping of register clock pins by tap:
      - 4.071 to 4.254
      - 4.170 to 4.257
      - 0.310
+
+With the clkinv_4 pair, ``make check-clocks`` on the tree stage's database
+passes in every mode at ss, tt and ff (core_clk skew 0.310, 0.188 and
+0.136 ns; insertion 2.979 ns from the fast clock's gate at ss and 3.098 ns
+in scan shift, as before; link_clk unchanged). Setup after the tree stays
+at -0.039 ns and hold repair inserts the same 3 buffers. Clock pins over
+150 ps at tt, read by the analysis script on the tree stage's database:
+
+.. list-table:: Clock pins over 150 ps at tt, func_high (10,990 clock pins)
+   :header-rows: 1
+
+   * - tree
+     - placement estimates
+     - first global route
+   * - three field taps a side (release flow of ace1b11)
+     - 31, worst 274 ps
+     - 28, worst 319 ps
+   * - taps of about 12, no delay
+     - 0
+     - 0
+   * - taps of about 12, clkinv_4 then clkinv_16
+     - 0
+     - 0
+
+The SRAMs' write clocks move 0.33 ns later with the field branch, and their
+write registers with them.
+
+First try of the release run
+----------------------------
+
+The first try (commit ace1b11, started 12:32 UTC) rebuilt synthesis (96 s),
+floorplan and grid (31 s), placement (101 s global, 650 s detailed), scan
+(226 s) and the tree (5.2 minutes). With the flag groups beside their pins,
+setup after the tree was -0.039 ns (TNS -0.159 ns), and its global route
+stage read:
+
+.. list-table:: Global route stage of the first try, commit ace1b11, 8 threads
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first route
+     - no overflow; -1.210 ns, TNS -75.1 ns (B5: -2.245 ns, -98.7 ns)
+   * - repair on placement parasitics
+     - 33 slew violations, 7 buffers in 33 nets, 16 cells resized; 6 setup
+       endpoints, 4 buffers, 1 cell sized up
+   * - final route from scratch
+     - no overflow; -2.625 ns, TNS -111.7 ns
+   * - one round of diodes on the final routes, 50% margin
+     - 2,392 violations; 1,080 jumpers on 912 nets; 1,653 left for
+       diodes, 10,645 diodes
+   * - after the diodes
+     - -2.627 ns, TNS -198.5 ns; estimates missed the routes to 19 pins
+       (EST-0026)
+   * - slew and capacitance repair
+     - stopped at once::
+
+           [ERROR EST-0104] inconsistent parasitics state
+
+``repair_antennas`` legalizes its diodes itself, and that moved other cells
+off their routes; the repair's first estimate of a changed net then found a
+route that no longer reached its pins. The hand-off step of ``make
+signoff`` began the back end again, and the run was stopped. The stage now
+routes the netlist with its diodes once more from scratch before the repair
+(commit b094d64), as it already does for the repaired netlist; the repair's
+own incremental route is the form that ran in B5.
+
+Since the run was begun again anyway, the field taps by register columns
+went in by default (commit ce7cb4b, ``CLOCK_FIELD_TAP_SINKS = 12``; trial
+above). The second try started from a new clone of ce7cb4b with an empty
+build folder at 14:01 UTC.
