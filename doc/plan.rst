@@ -191,6 +191,12 @@ tap:
   The field spine climbs the write channel between the middle macro columns
   to two inverters in the channel between the rows, which drive the field's
   register taps and four taps for the SRAM write clocks.
+  The field's registers (the banks' write registers) stand beside their
+  macros, so its taps follow them: one column for each run of registers
+  without a 100 um gap along x, split along y into taps of about 12
+  registers. The tree builder puts fewer levels below such a tap than below
+  the band's, so a pair of inverters beside the root delays the field branch
+  to meet the band's latency.
 * link_clk has two inverter levels below the root buffer beside its test
   multiplexer.
   A group inverter for each half of the north band, of the channel between
