@@ -58,32 +58,6 @@ report_tns -digits 3
 report_wns -digits 3
 report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical_final_before_repair.txt
 
-# DIODES ON THE FINAL ROUTES
-# One round of jumpers and diodes on the final routes, while they have no
-# overflow, and ahead of the repair below, which then sees the diodes' load.
-# The margin covers the detailed router's longer wires. Run B5 also put
-# diodes on the first routes (3,496, which the final route from scratch
-# laid otherwise: 1,552 nets broke the rule again) and made this round after
-# the repair below, whose incremental route had left a few edges over
-# capacity: the router's reroute of the 4,871 new diodes' nets had not ended
-# after 90 minutes. In run B4, 491 nets broke the rule after detailed routing.
-# repair_antennas places its diodes without the padding of conb_1 and and2_0
-# (on B5's tree, two of 6,318 diodes abutted a padded cell and
-# check_placement stopped with DPL-0033); the legalization in the repair
-# below places them, and the placement is checked after it.
-# Its placement of the diodes also moves other cells off their routes: in
-# the release run's first try, the parasitics read after it missed routes to
-# 19 pins, and the repair below stopped at once with EST-0104 (inconsistent
-# parasitics state). The netlist with its diodes is therefore routed once
-# more from scratch before the repair, as the repaired netlist is above.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-connect_supplies
-global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$congestion_options \
-  -congestion_report_file $reports/5_1_congestion_diodes.rpt
-estimate_parasitics -global_routing
-report_tns -digits 3
-report_wns -digits 3
-
 # REPAIR ON THE FINAL ROUTES
 # Run B4 repaired only on placement parasitics before this route, which laid
 # flag nets long: sign-off then read -6.56 ns
@@ -104,6 +78,33 @@ global_route -end_incremental {*}$congestion_options \
   -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 check_placement -verbose
 connect_supplies
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+
+# DIODES ON THE FINAL ROUTES
+# One round of jumpers and diodes on the final, repaired routes. The margin
+# covers the detailed router's longer wires. In run B4, with diodes on the
+# first routes only, 491 nets broke the rule after detailed routing, and
+# each round after detailed routing is a whole detailed route.
+# repair_antennas places the diodes itself and routes their nets again; the
+# stage neither legalizes nor routes after it. What was tried before:
+# - run B5 legalized the 4,871 diodes in an incremental route of their own,
+#   which had not ended after 90 minutes;
+# - the release run's first try put the diodes in before the repair above;
+#   the repair then stopped at once with EST-0104 (inconsistent parasitics
+#   state);
+# - a route from scratch of the netlist with its 10,682 diodes, before the
+#   repair, ended with GRT-0116 (congestion) on the release run's tree.
+# repair_antennas does not read the padding of conb_1 and and2_0 (on B5's
+# tree two of 6,318 diodes abutted a padded cell, DPL-0033). The padding
+# keeps an o21ai_0 from abutting them (npc.2); a diode_2 has no poly and no
+# npc layer, so the placement check after the diodes is made without it.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+connect_supplies
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
+check_placement -verbose
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 estimate_parasitics -global_routing
 report_tns -digits 3
 report_wns -digits 3
