@@ -201,4 +201,44 @@ own incremental route is the form that ran in B5.
 Since the run was begun again anyway, the field taps by register columns
 went in by default (commit ce7cb4b, ``CLOCK_FIELD_TAP_SINKS = 12``; trial
 above). The second try started from a new clone of ce7cb4b with an empty
-build folder at 14:01 UTC.
+build folder at 14:01 UTC and rebuilt every stage to the tree in 27 minutes
+(synthesis 101 s, placement 110 s and 753 s, scan 278 s, tree 6.4 minutes).
+
+Second try: the diodes' own route
+---------------------------------
+
+The same global-route stage was run on the working build's tree database,
+which is the second try's (same flow, same inputs), in a scratch session
+with 6 threads, ahead of the release run. It read:
+
+.. list-table:: Global route stage, commit ce7cb4b, field taps, 6 threads
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first route
+     - no overflow; -1.418 ns, TNS -86.5 ns
+   * - repair on placement parasitics
+     - 32 slew violations, 8 buffers in 32 nets, 15 cells resized
+   * - final route from scratch
+     - no overflow; -2.897 ns, TNS -101.0 ns
+   * - one round of diodes on the final routes, 50% margin
+     - 2,379 violations; 1,044 jumpers on 890 nets; 1,625 left for diodes,
+       10,682 diodes
+   * - route from scratch of the netlist with its diodes
+     - ``[ERROR GRT-0116] Global routing finished with congestion.``
+
+The release run's own global route had reached its first route (-1.418 ns,
+as in the scratch session) and was stopped. The stage now makes the repair
+of slew and capacitance first, on the final routes, with the incremental
+route of its legalized cells that ran in B5, and puts the diodes in last:
+``repair_antennas`` places them and routes their nets, and nothing is
+legalized or routed after it (commit 7bc7cf9). The placement check after the
+diodes is made without the padding of ``conb_1`` and ``and2_0``: the padding
+keeps an ``o21ai_0`` from abutting them (npc.2), and a ``diode_2`` has no
+poly and no npc layer.
+
+The release run went on in the same clone, updated to commit 7bc7cf9,
+with ``make signoff NUM_THREADS=8`` at 14:50 UTC. Its stages to the tree,
+built from the empty build folder at commit ce7cb4b, were kept, since none
+of their inputs had changed; every later stage was built anew.
