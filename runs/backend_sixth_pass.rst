@@ -239,6 +239,6 @@ keeps an ``o21ai_0`` from abutting them (npc.2), and a ``diode_2`` has no
 poly and no npc layer.
 
 The release run went on in the same clone, updated to commit 7bc7cf9,
-with ``make signoff NUM_THREADS=8`` at 14:50 UTC. Its stages to the tree,
+with ``make signoff NUM_THREADS=8`` at 14:43 UTC. Its stages to the tree,
 built from the empty build folder at commit ce7cb4b, were kept, since none
 of their inputs had changed; every later stage was built anew.
