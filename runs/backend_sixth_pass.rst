@@ -161,7 +161,7 @@ write registers with them.
 First try of the release run
 ----------------------------
 
-The first try (commit ace1b11, started 12:32 UTC) rebuilt synthesis (96 s),
+The first try (commit ace1b11, started 12:30 UTC) rebuilt synthesis (96 s),
 floorplan and grid (31 s), placement (101 s global, 650 s detailed), scan
 (226 s) and the tree (5.2 minutes). With the flag groups beside their pins,
 setup after the tree was -0.039 ns (TNS -0.159 ns), and its global route
