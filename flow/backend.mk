@@ -34,9 +34,9 @@ ROUTE_THREADS ?= 12
 export GRT_LAYER_ADJUSTMENT ?= 0.30 0.25 0.10 0.10
 export GRT_ITERATIONS ?= 50
 export GRT_ALLOW_CONGESTION ?= 0
-# Antenna ratio margin, in percent, of the diodes put in on the final global
-# routes, which the detailed router makes somewhat longer
-export GRT_ANTENNA_MARGIN ?= 50
+# Antenna ratio margin, in percent, of the diodes put in on the first global
+# routes, which the final route and the detailed router lay somewhat longer
+export GRT_ANTENNA_MARGIN ?= 30
 # Rounds of diodes and a new detailed route after detailed routing. Each is a
 # whole detailed route (run B4: 113 minutes for one round), which the release
 # run's time cannot hold, so none is made by default; the nets that still

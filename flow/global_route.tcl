@@ -33,6 +33,25 @@ report_tns -digits 3
 report_wns -digits 3
 report_check_types -max_slew -max_capacitance -violators > $reports/5_1_electrical_before_repair.txt
 
+# DIODES ON THE FIRST ROUTES
+# One round of jumpers and diodes on the first routes, at a 30% ratio margin,
+# as in run B5, whose final route from scratch then routed 3,496 diodes
+# without overflow. A round on the final, repaired routes was tried three
+# ways and none finished (see the end of the stage), so the diodes stay on
+# the first routes; the final route lays some nets otherwise (in B5, 1,552
+# nets broke the rule again at a 50% margin), and the nets that still break
+# it after detailed routing are reported by sign-off.
+# repair_antennas does not read the padding of conb_1 and and2_0 (on B5's
+# tree two of 6,318 diodes abutted a padded cell, DPL-0033). The padding
+# keeps an o21ai_0 from abutting them (npc.2); a diode_2 has no poly and no
+# npc layer, so the placement is checked here without it, and the
+# legalization after the repair below keeps it for every cell.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+connect_supplies
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
+check_placement -verbose
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+
 # REPAIR
 # Slew, capacitance and setup at the slow corner are repaired on placement
 # parasitics. On the global routes' parasitics each
@@ -82,32 +101,16 @@ estimate_parasitics -global_routing
 report_tns -digits 3
 report_wns -digits 3
 
-# DIODES ON THE FINAL ROUTES
-# One round of jumpers and diodes on the final, repaired routes. The margin
-# covers the detailed router's longer wires. In run B4, with diodes on the
-# first routes only, 491 nets broke the rule after detailed routing, and
-# each round after detailed routing is a whole detailed route.
-# repair_antennas places the diodes itself and routes their nets again; the
-# stage neither legalizes nor routes after it. What was tried before:
-# - run B5 legalized the 4,871 diodes in an incremental route of their own,
-#   which had not ended after 90 minutes;
-# - the release run's first try put the diodes in before the repair above;
-#   the repair then stopped at once with EST-0104 (inconsistent parasitics
-#   state);
-# - a route from scratch of the netlist with its 10,682 diodes, before the
-#   repair, ended with GRT-0116 (congestion) on the release run's tree.
-# repair_antennas does not read the padding of conb_1 and and2_0 (on B5's
-# tree two of 6,318 diodes abutted a padded cell, DPL-0033). The padding
-# keeps an o21ai_0 from abutting them (npc.2); a diode_2 has no poly and no
-# npc layer, so the placement check after the diodes is made without it.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
-connect_supplies
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
-check_placement -verbose
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-estimate_parasitics -global_routing
-report_tns -digits 3
-report_wns -digits 3
+# NO DIODES ON THE FINAL ROUTES
+# A round on the final routes was tried three ways, and none finished:
+# - after the repair above, as in run B5: repair_antennas's own reroute of
+#   the diodes' nets ran in the router's maze stage on one thread, over an
+#   hour for B5's 4,871 diodes and for the release run's 10,506;
+# - before the repair (the release run's first try): the repair then stopped
+#   at once with EST-0104 (inconsistent parasitics state), 19 pins being off
+#   their routes after the diodes' placement;
+# - before the repair, with the netlist and its 10,682 diodes routed again
+#   from scratch: GRT-0116 (congestion).
 
 # TRUNK GUIDES
 # The trunks' long runs are moved to met3 and met4 (flow/trunk_guides.tcl)
