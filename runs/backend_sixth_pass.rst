@@ -242,3 +242,41 @@ The release run went on in the same clone, updated to commit 7bc7cf9,
 with ``make signoff NUM_THREADS=8`` at 14:43 UTC. Its stages to the tree,
 built from the empty build folder at commit ce7cb4b, were kept, since none
 of their inputs had changed; every later stage was built anew.
+
+Third try: the diodes after the repair
+--------------------------------------
+
+The third form (commit 7bc7cf9) ran in the release clone from 14:43 UTC:
+
+.. list-table:: Global route stage, commit 7bc7cf9, 8 threads
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first route
+     - no overflow; -1.418 ns, TNS -86.5 ns
+   * - repair on placement parasitics
+     - 32 slew violations, 8 buffers in 32 nets, 15 cells resized
+   * - final route from scratch
+     - no overflow; -2.897 ns, TNS -101.0 ns
+   * - slew and capacitance repair on the final routes
+     - 427 slew violations; 328 buffers in 447 nets, 336 cells resized
+   * - incremental route of the legalized cells
+     - no overflow reported; -1.201 ns, TNS -89.0 ns (B5: -1.778 ns)
+   * - one round of diodes, 50% margin
+     - 2,416 violations; 1,028 jumpers on 896 nets; 1,645 left for
+       diodes, 10,506 diodes
+   * - ``repair_antennas``'s own route of the diodes' nets
+     - one thread in the router's maze stage, still running after 10
+       minutes, with no output
+
+This is the state in which B5's route of 4,871 diodes had not ended after
+90 minutes, so the run was stopped at 15:32 UTC. The three forms of a diode
+round on the final routes each failed, and the release run cannot wait for
+a fourth: the stage now puts one round of diodes on the first routes at a
+30% margin, as B5 did (B5's final route from scratch routed its 3,496
+diodes without overflow), and none on the final routes (commit 1a658e6).
+Nets that the final route or the detailed router lay longer than the
+margin allows stay open for sign-off's ``antenna`` check. The release run
+went on in the same clone, updated to commit 1a658e6, from its global route
+at 15:32 UTC.
