@@ -280,3 +280,46 @@ Nets that the final route or the detailed router lay longer than the
 margin allows stay open for sign-off's ``antenna`` check. The release run
 went on in the same clone, updated to commit 1a658e6, from its global route
 at 15:32 UTC.
+
+The release run
+---------------
+
+The run of record: ``make signoff NUM_THREADS=8`` in the clone, flow of
+commit 1a658e6, stages to the tree from the empty build folder (commit
+ce7cb4b, same inputs), global route and every later stage anew.
+
+.. list-table:: Global route stage of the release run, commit 1a658e6, 8 threads, 2,376 s
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first route
+     - no overflow after 25 extra passes; -1.418 ns, TNS -86.5 ns
+   * - one round of diodes on the first routes, 30% margin
+     - 1,808 violations; 627 jumpers on 563 nets; 1,317 left for diodes,
+       7,587 diodes
+   * - repair on placement parasitics
+     - 63 slew and 3 fanout violations, 16 buffers in 67 nets, 42 cells
+       resized; 17 setup endpoints, 11 buffers
+   * - final route from scratch, with the diodes
+     - no overflow; -1.221 ns, TNS -99.2 ns
+   * - slew and capacitance repair on the final routes
+     - 436 slew and 2 fanout violations; 353 buffers in 455 nets, 328
+       cells resized
+   * - incremental route of the legalized cells
+     - no overflow; -1.201 ns, TNS -90.4 ns; 49% utilization with the
+       SRAMs (3,084,280 um2)
+
+The worst paths on the final global routes are no longer the flag pins into
+the occupancy registers, which the flag groups took out of the list:
+
+.. code-block:: text
+
+    -1.201  u_channel1.u_sequencer.expect_base[1]_reg -> arr1_stall_reg
+    -0.881  committed[15]_reg -> u_merger.grant_after[0]_reg
+    -0.796  u_channel1.u_sequencer.input_occupancy[12]_reg -> u_channel1.u_crossbar.select[94]_reg
+    -0.657  u_channel0.u_fifo.u_reader.capture_valid[3]_reg -> committed[11]_reg
+
+The occupancy registers' output paths (-0.796 ns) are the side that the
+trial on B4's placement showed losing 0.33 ns when the registers moved
+beside their pins (runs/backend_fifth_pass.rst).
