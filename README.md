@@ -10,7 +10,7 @@ Routed layout of run B4's first routed database, with fill, streamed to GDS (RTL
 
 ## Status
 
-The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B4 (flow of commit f594b9d) holds the latest sign-off figures: its clock trunks reach met3 and met4 after routing, the clock pin buffers stay at their pins, the link_clk logic sits in the north band, and its routed clocks meet every skew, insertion and Gray-bus target in all three modes at ss, tt and ff. B4's first routed database (before the antenna rounds) had a whole `signoff run`; B3's figures stand below where B4 has not measured; every miss stands in `signoff/pending` with its figure. Run B5 (flow of commit 63b6814) repairs slew and capacitance on the final global routes: worst setup on those routes (the flag pins into input_occupancy) went from -3.107 ns to -1.778 ns. It was begun as `make signoff` from a clean clone, which rebuilt every stage up to the clock tree bit for bit as B4's and stopped in global routing (GRT-0232, congestion after setup repair on the final routes); B5 went on in the working build, where the diodes on its final routes (4,871) were still being routed in when this was written, so B5 has no routed figures yet. Since B5, placement puts each group-occupancy register and its OR cone beside the group's flag pins (commit b201fb7): on a trial global route of the placed block the flag paths went from -0.209 to +0.909 ns and the register's output paths from -0.430 to -0.761 ns (ideal clocks); it has not been routed yet. Records: runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4) and runs/backend_third_pass.rst (B3).
+The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B6, the release run, is `make signoff` from a clean clone with an empty build folder (flow of commit 1a658e6; runs/backend_sixth_pass.rst). At the time of this commit it has passed global routing (-1.201 ns on the final global routes, where B5 had -1.778 ns; the flag paths are out of the worst list) and is in detailed routing; its sign-off figures are not in yet, and the table below still gives run B4's routed figures (flow of commit f594b9d) where B6 has none. Since B5 the SRAM field's clock taps follow the register columns (no clock pin over 150 ps at tt on B6's placement and first global route, core_clk skew 0.310 ns at ss), and the diodes go in on the first global routes only, since a round on the final routes failed in three forms. Records: runs/backend_sixth_pass.rst (B6), runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4).
 
 | target | limit | measured | source |
 |---|---|---|---|
