@@ -6,7 +6,7 @@ It is one flat block in sky130hd at 90 MHz, with three modes (`func_high`, `func
 
 ![Routed layout of frostfish_evr](doc/layout.png)
 
-Routed layout of run B4's first routed database, with fill, streamed to GDS (RTL of commit 2ef5425, flow of commit f594b9d; `flow/layout_image.py`, met2 to met4): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
+Routed layout of run B6, the release run, with fill, streamed to GDS (RTL of commit 2ef5425, flow of commit 1a658e6; `flow/layout_image.py`, met2 to met4): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
 
 ## Status
 
