@@ -8,7 +8,7 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 ``placement_timing.rst`` for P2 to P8, ``backend_first_pass.rst`` for B1,
 ``backend_second_pass.rst`` for X45, X50R and B2, ``backend_third_pass.rst``
 for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
-B5.
+B5, ``backend_sixth_pass.rst`` for B6.
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +159,19 @@ B5.
      - 3,063,929 um2 with the SRAMs at global route (49%)
    * - B5
      - 2ef5425 RTL, flow of 63b6814 (stages to the tree bit for bit B4's, rebuilt from a clean clone at 057f851)
-     - global route; detailed route running at the time of writing
+     - global route; stopped in the reroute of its final-route diodes (over 90 minutes), no detailed route
      - -3.107 on the final global routes, -1.778 after slew and capacitance repair on them
      - -129.0, then -115.3 at global route
      - not measured
      - 0
      - not reached; 1,552 antenna nets on the final routes got 750 jumpers and 4,871 diodes
      - 311 buffers and 329 resized cells from the repair on the final routes
+   * - B6
+     - 2ef5425 RTL, flow of 1a658e6 (release run, ``make signoff`` in a clean clone; stages to the tree built at ce7cb4b from the empty build folder)
+     - GDS, hand-off views and a whole sign-off run
+     - -0.039 after the tree; -1.201 at global route (expect_base into arr1_stall); routed: see runs/backend_sixth_pass.rst
+     - -0.159 after the tree; -90.4 at global route
+     - see runs/backend_sixth_pass.rst
+     - 0
+     - 0 router violations after 87 minutes; 696 antenna nets in the router's check (7,587 diodes on the first routes)
+     - 3,084,280 um2 with the SRAMs at global route (49%)
