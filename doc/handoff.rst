@@ -10,13 +10,12 @@ checks the abstract and the models, and lists the views in a manifest.
 ``make signoff`` builds them as part of the full run. None of the views is
 committed.
 
-The margins at the pins below come from run B4's views: its first routed
-database (before its antenna round) taken through fill and streaming, with
-the flow of commit f594b9d, and ``make handoff`` of the same scripts as
-commit bf5a68d. The clock tree paths and the sizes come from run B3, the
-routed database of commit a806d23's flow. Neither run is signed off, and
-every figure that rests on the SRAMs' typical-only timing view is an
-estimate.
+The margins at the pins below come from run B6's views: the release run,
+``make signoff`` in a clean clone with the flow of commit 1a658e6, whose
+hand-off step built every view below from its final database in 267 s.
+The clock tree paths and the sizes come from run B3, the routed database of
+commit a806d23's flow. No run is signed off, and every figure that rests on
+the SRAMs' typical-only timing view is an estimate.
 
 Views
 -----
@@ -308,7 +307,7 @@ model, and fails when a model is missing or cannot be read, or when a
 budgeted pin has no setup or no hold check. It reports negative margins
 without failing on them.
 
-.. list-table:: Worst margins at the pins, run B4 (not signed off; estimates)
+.. list-table:: Worst margins at the pins, run B6 (not signed off; estimates)
    :header-rows: 1
 
    * - mode
@@ -319,60 +318,60 @@ without failing on them.
      - at
    * - ``func_high``
      - slow
-     - -5.857
-     - ``arr0_flags[355]``
-     - 0.667
-     - ``arr0_seg_valid``
+     - -2.062
+     - ``arr0_flags[326]``
+     - 0.576
+     - ``arr0_flags[168]``
    * - ``func_high``
      - typical
-     - -1.745
-     - ``arr0_flags[355]``
-     - 0.324
-     - ``arr0_seg_valid``
+     - 0.211
+     - ``arr0_flags[326]``
+     - 0.222
+     - ``arr0_flags[168]``
    * - ``func_high``
      - fast
-     - 0.760
-     - ``arr0_flags[355]``
-     - 0.173
-     - ``arr0_flags[152]``
+     - 1.923
+     - ``arr0_flags[326]``
+     - 0.104
+     - ``arr0_flags[168]``
    * - ``func_low``
      - slow
-     - 2.604
-     - ``csi_data[62]``
-     - 0.667
-     - ``arr0_seg_valid``
+     - 2.626
+     - ``csi_data[58]``
+     - 0.576
+     - ``arr0_flags[168]``
    * - ``func_low``
      - typical
-     - 3.785
-     - ``csi_data[62]``
-     - 0.324
-     - ``arr0_seg_valid``
+     - 3.792
+     - ``csi_data[58]``
+     - 0.222
+     - ``arr0_flags[168]``
    * - ``func_low``
      - fast
-     - 4.258
-     - ``csi_data[62]``
-     - 0.173
-     - ``arr0_flags[152]``
+     - 4.251
+     - ``csi_data[58]``
+     - 0.104
+     - ``arr0_flags[168]``
    * - ``scan_shift``
      - slow
-     - 21.357
-     - ``scan_in[15]``
-     - 0.247
+     - 22.731
+     - ``scan_out[0]``
+     - -0.028
      - ``scan_in[0]``
    * - ``scan_shift``
      - typical
-     - 23.879
-     - ``scan_in[15]``
-     - 0.097
+     - 25.284
+     - ``scan_out[0]``
+     - -0.108
      - ``scan_in[0]``
    * - ``scan_shift``
      - fast
-     - 25.694
-     - ``scan_in[15]``
-     - 0.014
+     - 26.503
+     - ``scan_out[0]``
+     - -0.106
      - ``scan_in[0]``
 
-.. list-table:: Worst margin of each interface over the nine models, run B4 (ns)
+.. list-table:: Worst margin of each interface over the nine models, run B6 (ns)
    :header-rows: 1
 
    * - interface
@@ -381,60 +380,61 @@ without failing on them.
      - hold
      - model
    * - array inputs
-     - -5.857
+     - -2.062
      - ``func_high``, slow
-     - 0.173
+     - 0.104
      - ``func_high``, fast
    * - array outputs
-     - 4.606
+     - 4.615
      - ``func_high``, slow
-     - 0.427
+     - 0.416
      - ``func_high``, fast
    * - ``csi_pull``
-     - 4.790
+     - 4.822
      - ``func_high``, slow
-     - 0.188
+     - 0.092
      - ``scan_shift``, fast
    * - ``csi_*`` outputs
-     - 2.604
+     - 2.626
      - ``func_high``, slow
-     - 0.461
+     - 0.497
      - ``func_high``, fast
    * - ring inputs
-     - 22.972
+     - 22.865
      - ``scan_shift``, slow
-     - 0.421
+     - 0.449
      - ``func_high``, fast
    * - ring outputs
-     - 26.317
+     - 26.393
      - ``scan_shift``, slow
-     - 0.550
+     - 0.562
      - ``scan_shift``, fast
    * - ``scan_in``
-     - 21.357
+     - 24.732
      - ``scan_shift``, slow
-     - 0.014
-     - ``scan_shift``, fast
+     - -0.108
+     - ``scan_shift``, typical
    * - ``scan_out``
-     - 23.143
+     - 22.731
      - ``scan_shift``, slow
-     - 0.976
+     - 0.911
      - ``scan_shift``, fast
 
-On run B4 the array inputs miss setup in high rate at the slow corner
-(-5.857 ns) and at the typical corner (-1.745 ns), where the flags pass the
-16-input OR into the group-occupancy registers, whose first gate drove a
-long wire after the final global route; sign-off read -6.564 ns on the same
-path. Hold now has margin at every pin in every model (at least 0.014 ns, at
-``scan_in[0]`` in scan shift at the fast corner; on run B3 the flags missed
-by up to 0.934 ns), since the trunks hold core_clk's arrival at the flag
-registers near ``arr_clk``'s. Sign-off reads a scan shift hold miss of
-0.154 ns at ``scan_in[0]`` on the same database, with the SDC's driving
-cells, derates and uncertainty, which the model does not carry; the two
-figures have not been reconciled further. The LEF check passed on B4's
-views (1,431 signal pins, 67 in the north order file, GDS compared). The
-check was seen to fail on a truncated model, on a file that is not Liberty
-and on missing models.
+On run B6 the array inputs miss setup in high rate at the slow corner
+(-2.062 ns at ``arr0_flags[326]``; B4 -5.857 ns) and pass at the typical
+corner (+0.211 ns; B4 -1.745 ns). The flag groups beside their pins took
+the 16-input OR out of the worst paths. At the worst pin the net into the
+flag's input register was the worst slew of the final global routes (3.97 ns
+at ``u_channel0.u_sequencer.input_flags[326]_reg/D``, with a diode on the
+net), which the repair there left.
+Hold has margin at every pin of the functional models (at least 0.092 ns,
+``csi_pull`` in scan shift at the fast corner). In scan shift ``scan_in[0]``
+misses hold by 0.028 ns at the slow corner, 0.108 ns at the typical and
+0.106 ns at the fast (B4: +0.014 ns at the fast corner), against a 0 ns
+input budget. The LEF check passed on B6's views (1,431 signal pins, 1,431
+RTL port bits, 67 in the north order file, GDS compared). The check was
+seen to fail on a truncated model, on a file that is not Liberty and on
+missing models.
 
 What the views leave out
 ------------------------
