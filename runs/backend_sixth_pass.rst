@@ -323,3 +323,69 @@ the occupancy registers, which the flag groups took out of the list:
 The occupancy registers' output paths (-0.796 ns) are the side that the
 trial on B4's placement showed losing 0.33 ns when the registers moved
 beside their pins (runs/backend_fifth_pass.rst).
+
+Detailed route and hand-off views
+---------------------------------
+
+Detailed routing ended with 0 violations after 87 minutes on 12 threads
+(53,365 violations after the first pass, 1,510 after the fifth, 409 after
+the ninth). The router's own antenna check then found 696 nets and 747 pins
+over the rule; no round after detailed routing is made by default. Fill and
+streaming took 52 s and the back-end step of ``make signoff`` 7,656 s from
+its resumption. ``make handoff`` built the 20 views in 267 s and its checks
+passed (the LEF check with 1,431 signal pins and the GDS compared; the nine
+models loaded with their port budgets, margins in doc/handoff.rst).
+
+Sign-off of the release run
+---------------------------
+
+.. list-table:: ``signoff run`` on B6's final database, failing items (from the ``--release`` run)
+   :header-rows: 1
+
+   * - check
+     - item
+     - figure
+   * - slack
+     - setup, func_high, ss
+     - -2.432 ns, 262 of 30,773 endpoints, TNS -119.9 ns
+   * - slack
+     - setup, func_high, tt
+     - -0.022 ns, 1 endpoint
+   * - slack
+     - setup, func_low, ss
+     - -1.234 ns, 23 endpoints (capture_valid into committed)
+   * - slack
+     - recovery, scan_shift, ss
+     - -1.693 ns, 394 of 2,208 endpoints (rst_n into the banks' RESET_B)
+   * - slack
+     - hold, scan_shift, ss / tt / ff
+     - -0.158 / -0.248 / -0.218 ns at scan_in[0] into the first SCD
+       pins (2, 4 and 6 endpoints)
+   * - electrical
+     - slew, every functional mode, ss / tt / ff
+     - 1,173 / 69 / 40 pins over 1 ns; worst input_flags[326]_reg/D at
+       6.707 ns (ss)
+   * - electrical
+     - capacitance, ss / tt / ff
+     - 9 / 7 / 6 pins; worst the SRAM read data pin dout1[12] of channel
+       0 bank 3 at 146.6 fF against 27.56 fF
+   * - antenna
+     - nets
+     - 696 nets; worst ratio 15,560 on met3 on net7986, a scan net into
+       three SCD pins of channel 1
+
+The worst setup path, from the sign-off report (func_high, ss)::
+
+    arr0_flags[326] (in)                      11.316
+    input252/X (buf_6)          88 fF         11.619
+    wire7493/X (buf_16)        851 fF         12.032
+    u_channel0.u_sequencer.input_flags[326]_reg/D   slew 6.343   15.376
+    data required                                               12.944
+    slack                                                       -2.432
+
+One repeater drives 851 fF of wire to the flag's input register: the
+register stands far from its pin, and the repair on the final routes left
+the net. The next paths are the occupancy registers into the crossbar
+selects (-1.235 ns; the side that the flag-group trial showed losing when
+the registers moved beside their pins) and capture_valid into committed
+(-1.234 ns). Hold in func_high and func_low passes at every corner.
