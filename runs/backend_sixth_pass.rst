@@ -389,3 +389,53 @@ the net. The next paths are the occupancy registers into the crossbar
 selects (-1.235 ns; the side that the flag-group trial showed losing when
 the registers moved beside their pins) and capture_valid into committed
 (-1.234 ns). Hold in func_high and func_low passes at every corner.
+
+The whole sign-off run of ``make signoff`` (``signoff run`` with
+``--record`` on 8 cores, 4,173 s) says::
+
+    SIGNOFF FAIL frostfish_evr (not signed off): 24 passed; failed: drc;
+    open: antenna, slack, clocks, electrical; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+The DRC found no marker; it failed because the commit's pending list still
+held B4's npc.2 row, under which nothing fails (``remove the row``), and the
+row is now removed. ``clocks`` passes 35 of 36 items: clock-pin slew at tt
+passes everywhere (B4: 31 pins over 150 ps), and the one miss is the port
+registers' arrival in scan shift at ss, 1.289 ns from the mean against
+1.2 ns (65 of 135 port registers; the earliest, ``time_preset[15]_reg``, at
+3.357 ns against a mean of 4.646 ns). Minimum pulse width passes in every
+mode and corner (at least 4.151 ns). Bench on B6's synthesized and final
+netlists passes (24 of 24), LVS, routing, grid, macros, placement, power
+(174.4 mW, 72.5 mW of it in the SRAMs, estimate) and IR drop (0.065%,
+estimate) pass.
+
+``make check-clocks`` on the final database (run in a checkout of the same
+commit on a copy of the database, before ``make signoff`` reached its own)
+passed in every mode at ss, tt and ff:
+
+.. list-table:: Routed clocks of B6 (ns)
+   :header-rows: 1
+
+   * - corner
+     - core_clk skew / insertion, func_high
+     - scan shift insertion
+     - link_clk skew / insertion
+     - Gray bus skew, func_high / scan shift
+   * - ss
+     - 0.353 / 2.901
+     - 3.123
+     - 0.498 / 2.766
+     - 1.114 / 1.230
+   * - tt
+     - 0.261 / 1.698
+     - 1.796
+     - 0.290 / 1.565
+     - 0.616 / 0.685
+   * - ff
+     - 0.213 / 1.204
+     - 1.231
+     - 0.207 / 1.086
+     - 0.423 / 0.469
+
+B4 routed had core_clk 0.531 / 2.876 ns at ss: the field taps by column
+took the skew down by 0.18 ns after routing, as they did after the tree.
