@@ -10,7 +10,9 @@ Routed layout of run B6, the release run, with fill, streamed to GDS (RTL of com
 
 ## Status
 
-The design is **not signed off**. RTL, bench, models, constraints and the whole flow to GDS are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). Run B6, the release run, is `make signoff` from a clean clone with an empty build folder (flow of commit 1a658e6; runs/backend_sixth_pass.rst). At the time of this commit it has passed global routing (-1.201 ns on the final global routes, where B5 had -1.778 ns; the flag paths are out of the worst list) and is in detailed routing; its sign-off figures are not in yet, and the table below still gives run B4's routed figures (flow of commit f594b9d) where B6 has none. Since B5 the SRAM field's clock taps follow the register columns (no clock pin over 150 ps at tt on B6's placement and first global route, core_clk skew 0.310 ns at ss), and the diodes go in on the first global routes only, since a round on the final routes failed in three forms. Records: runs/backend_sixth_pass.rst (B6), runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4).
+The design is **not signed off**. RTL, bench, models, constraints, the whole flow to GDS and the hand-off views are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). **Release 1.0** is the build of commit 1a658e6, made by run B6: `make signoff NUM_THREADS=8` in a clean clone with an empty build folder (13,270 s from its last resumption: back end 7,656 s, hand-off 267 s, sign-off run 4,173 s, check-scan 153 s, fourstate 74 s, check-clocks 904 s, check-floorplan 43 s, all the project's own checks passing; 18,734 s from the clean start, with two global-route forms stopped and fixed on the way; runs/backend_sixth_pass.rst). Its whole `signoff run` says SIGNOFF FAIL: 24 checks pass; antenna, slack, clocks and electrical are open in `signoff/pending`, and drc failed only because the commit's pending list still held the npc.2 row, under which nothing fails (the row is now removed). `signoff run --release` on the same database says SIGNOFF FAIL: the same 24 checks pass, antenna, slack, clocks and electrical fail since the release bars allow nothing open, drc fails on the stale npc.2 row, and record fails because the figures recorded in that commit were run B3's (runs/signoff.csv now holds B6's). The figures below are B6's (flow of commit 1a658e6) unless they name another run; every miss stands in `signoff/pending` with its figure and cause.
+
+Since run B5: the flag groups stand beside their pins (the flag paths into the occupancy registers are out of the worst list), the SRAM field's clock taps follow the register columns (no clock pin over 150 ps at tt), slew and capacitance are repaired on the final global routes, and the diodes go in on the first global routes only, since a round on the final routes failed in three forms. Records: runs/backend_sixth_pass.rst (B6), runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -18,36 +20,39 @@ The design is **not signed off**. RTL, bench, models, constraints and the whole 
 | empty row | at most 5 core cycles | 5.00 | bench `workload`, figure `bench_empty_row_cycles` |
 | pull to data | fixed, at most 6 link cycles | 5, constant | bench `workload`, `bench_pull_to_data_cycles` |
 | port throughput | at least 1,900 words per 1,000 link cycles | 2,000 | bench `workload`, `bench_port_words_per_kcycle` |
-| bench runs on RTL | all pass | 12 of 12 | sign-off `bench`, commit 9f10126 |
-| bench on the synthesized and final netlists | all pass, from random and all-ones starts | all pass (B4's first routed netlist, 24 of 24) | sign-off `gatesim` |
+| bench runs on RTL | all pass | 12 of 12 | sign-off `bench`, B6 |
+| bench on the synthesized and final netlists | all pass, from random and all-ones starts | 24 of 24 on B6's netlists | sign-off `gatesim`, B6 |
+| rate switch under load (requirement 8) | no word lost, duplicated or reordered | passes on the RTL and on B6's synthesized and final netlists (bench `rate_switch`) | sign-off `bench`, `gatesim`, B6 |
 | coverage of the RTL | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivor 98 in runs/backend_fourth_pass.rst) | sign-off `mutants`, commit 9f10126 |
-| four-state reset simulation | no control output unknown after reset | passes on B3's final netlist (400 checks) | `make fourstate` |
-| starting utilization | 46% | 46.2%; 49.2% routed (B3) | `make check-floorplan` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivor 98: no test at the ports tells it apart, runs/backend_fourth_pass.rst) | sign-off `mutants`, B6 |
+| four-state reset simulation | no control output unknown after reset | passes on B6's final netlist (400 checks of every control output) | `make fourstate`, B6 |
+| starting utilization | 46% | 46.2% at the floorplan; 49.3% routed (sign-off figure) | `make check-floorplan`, B6 |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
-| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on B3's final netlist | `make check-scan` |
-| global route | no overflow | 0 overflow (B4, B5) | flow log |
-| detailed route | no violation | 0 router violations (B4, 82 min) | flow log |
-| setup slack, func_high, ss, flow estimates | 0 | B4: -0.144 ns placed; -0.037 ns after the tree; -3.092 ns on the final global routes (flag pins into the occupancy registers). B5: -1.778 ns on the final global routes after slew and capacitance repair there (same tree) | flow logs, commit 63b6814 |
-| core_clk skew / insertion | 0.6 / 3.5 ns from the selection's input, every mode and corner | B4 routed: 0.531 / 2.876 ns at ss in func_high, 3.200 ns insertion in scan shift; tt 0.356 / 1.702, ff 0.287 / 1.233 (B3 routed: 1.991 / 4.482 at ss) | `make check-clocks CLOCK_STAGE=5_route_first` |
-| link_clk skew / insertion | 0.6 / 3.0 ns | B4 routed: 0.407 / 2.697 ns at ss (B3: 1.060 / 3.497) | same |
-| Gray bus skew | 2 ns | B4 routed: 1.180 ns at ss, 1.244 ns in scan shift (B3: 2.054 in func_low) | same |
-| antennas | clean | B4 before its antenna rounds: 491 nets (B3 after three rounds: 2 nets into SRAM pins) | sign-off `antenna` |
-| routed setup / hold, all modes, ss to ff, extracted, 5% OCV | 0 | B4: setup -6.564 ns (func_high, ss; flag pins into input_occupancy), -2.179 ns (tt), -1.144 ns (func_low, ss); hold passes in func_high, -0.154 ns in scan shift; recovery -3.849 ns in scan shift (B3: setup -2.103 ns, hold -1.143 and -1.713 ns) | sign-off `slack` |
-| minimum pulse width, every clock | 0 | met in every mode and corner (B3: +3.82 ns at ss in func_high, func_low and scan_shift, +4.27 ns at tt, +4.26 ns at ff) | sign-off `slack`, `pulse_width` items |
-| clock arrival at port registers; clock-pin slew | within 0.5 ns of the mean (more in the slow modes); 150 ps at tt | B4: arrival passes in every mode (B3: 1.59 ns off at ss); slew over 150 ps at tt on 31 of 10,958 clock pins, worst 411 ps | sign-off `clocks` |
-| slew and capacitance | Liberty's and the SDC's limits | B4: 2,850 pins over 1 ns slew at ss (flag nets), 63 pins over capacitance; the clock ports and test_mode's net no longer miss (B3: 998 pins, 2 ports) | sign-off `electrical` |
-| equivalence, RTL match, structure, crossings | pass | pass (scan_en and test_mode held at 0) | sign-off `equiv`, `rtl`, `structure`, `crossings` |
-| DRC, LVS | clean | B4: 2 npc.2 markers (o21ai_0 beside and2_0); LVS passes (SRAMs as black boxes) | sign-off `drc`, `lvs` |
-| routing, grid, placement, macros | clean | pass | sign-off |
-| power on the workload, tt | reported | passes (B3: 174.1 mW, of which 72.5 mW in the SRAMs, estimate) | sign-off `power` |
-| static IR drop | 2% per rail | passes (B3: 0.05%, 0.8 mV, estimate) | sign-off `ir` |
+| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on B6's final netlist | `make check-scan`, B6 |
+| global route | no overflow | 0 overflow | B6 flow log |
+| detailed route | no violation | 0 router violations (87 minutes, 12 threads) | B6 flow log |
+| setup slack, func_high, ss, flow estimates | 0 | -0.039 ns after the tree; -1.201 ns on the final global routes after their slew repair (B5: -1.778 ns) | B6 flow logs |
+| core_clk skew / insertion | 0.6 / 3.5 ns from the selection's input, every mode and corner | 0.353 / 2.901 ns at ss in func_high (2.906 ns in func_low), 3.123 ns insertion in scan shift; tt 0.261 / 1.698, ff 0.213 / 1.204 (B4: 0.531 / 2.876 at ss) | `make check-clocks CLOCK_STAGE=6_final`, B6 |
+| link_clk skew / insertion | 0.6 / 3.0 ns | 0.498 / 2.766 ns at ss; tt 0.290 / 1.565, ff 0.207 / 1.086 (B4: 0.407 / 2.697) | same |
+| Gray bus skew | 2 ns | 1.114 ns at ss in func_high, 1.063 ns in func_low, 1.230 ns in scan shift | same |
+| antennas | clean | 696 nets after detailed routing (B4: 491) | sign-off `antenna`, B6 |
+| routed setup, all modes, ss to ff, extracted, 5% OCV | 0 | -2.432 ns (func_high, ss; one flag net into its input register, 262 endpoints); -0.022 ns at tt (1 endpoint); -1.234 ns in func_low at ss (capture_valid into committed); B4: -6.564 ns | sign-off `slack`, B6 |
+| routed hold and recovery | 0 | hold passes in func_high and func_low; scan shift hold -0.158 ns (ss), -0.248 ns (tt), -0.218 ns (ff) at scan_in[0]; recovery -1.693 ns in scan shift at ss (rst_n into the banks' resets; B4 -3.849 ns) | sign-off `slack`, B6 |
+| minimum pulse width on core_clk (requirement 8) | 0 in every mode | met in every mode and corner: at least 4.151 ns at ss in func_high and func_low, 4.579 ns in scan shift (B3: +3.82 ns) | sign-off `slack`, `pulse_width` items, B6 |
+| clock arrival at port registers; clock-pin slew | within 0.5 ns of the mean (more in the slow modes); 150 ps at tt | 35 of 36 items pass: clock-pin slew at tt now passes everywhere (B4: 31 pins over 150 ps); port-register arrival passes in the functional modes and misses in scan shift at ss, 1.289 ns from the mean against 1.2 ns (65 of 135 port registers) | sign-off `clocks`, B6 |
+| slew and capacitance | Liberty's and the SDC's limits | 1,173 pins over 1 ns slew at ss (B4 2,850), worst 6.707 ns on one flag net; 9 pins over capacitance, SRAM read data pins up to 146.6 fF | sign-off `electrical`, B6 |
+| equivalence, RTL match, structure, crossings | pass | pass (scan_en and test_mode held at 0) | sign-off, B6 |
+| DRC, LVS | clean | DRC clean (0 markers; the npc.2 row of the run's commit failed only as a stale pending row and is now removed); LVS passes (SRAMs as black boxes) | sign-off `drc`, `lvs`, B6 |
+| routing, grid, placement, macros, parasitics, corners | clean | pass | sign-off, B6 |
+| power on the workload, tt | reported | 174.4 mW, of which 72.5 mW in the SRAMs (estimate) | sign-off `power`, B6 |
+| static IR drop | 2% per rail | 0.065%, 1.17 mV (estimate) | sign-off `ir`, B6 |
 | outline (goal) | at most 6,366,744 um2 | 6,366,743.7 um2 | sign-off `goals` |
-| whole sign-off run | SIGNOFF PASS | B4, first routed database: SIGNOFF FAIL, 23 checks pass; antenna, slack, clocks (slew at tt only) and electrical open, drc fails on 2 npc.2, record differs from B3's recorded figures; lvs, routing, grid, macros, placement, power, ir, corners, parasitics, equiv, rtl, structure, crossings, bench, gatesim, coverage and mutants pass (B3: SIGNOFF FAIL) | `signoff run`, commit f594b9d, runs/backend_fourth_pass.rst |
+| hand-off views | every view, checked | 20 views; LEF check passes (1,431 signal pins, GDS compared); models load at every mode and corner, pin margins in doc/handoff.rst | `make handoff`, B6 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (B4: 23); open: antenna, slack, clocks (scan-shift port arrival only), electrical; drc failed on the stale npc.2 pending row alone; gatesim, lvs, routing, power, ir, equiv, crossings, mutants and the rest pass | `make signoff`, B6 |
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, in the order they are worked: the flag-to-occupancy paths of the sequencer (the first OR of each group is a small gate that drives a long wire to the rest of the tree; B5's repair on the final routes took them to -1.778 ns, and setup repair there could not be routed again; the cones and registers are now placed beside their pins, measured so far only on a trial global route); clock-pin slew at tt on 31 pins (four leaf nets of the SRAM field's taps, each spread over 500 to 1,000 um of bank write registers; the tree needs a tap per SRAM or repeaters on those leaves); recovery of the reset tree in scan shift and scan shift hold (0.15 ns); the antenna rounds after detailed routing, each a whole detailed route; the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`); the 2 npc.2 markers (and2_0 now padded, not yet seen on a routed database); mutant 98, which no test at the ports has killed; and the remaining sign-off misses in `signoff/pending`. Release 1.0 has not been made: no whole `signoff run` has passed, and `make signoff` from a clean clone has not yet run to its end (the one begun on commit 057f851 stopped in global routing; runs/backend_fifth_pass.rst).
+Open items, worst first: setup at ss in func_high (one flag whose input register stands far from its pin, driven through one buf_16 over 851 fF; the occupancy registers' output paths into the crossbar selects, -1.235 ns, the side that lost when the registers moved beside their pins); capture_valid into committed in func_low (-1.234 ns); recovery of the reset tree in scan shift (-1.693 ns; a chain of buffers in series on the core reset net wants a balanced tree); scan shift hold at scan_in[0] (0.25 ns); the 696 antenna nets (no diode round after detailed routing, each a whole detailed route; a round on the final global routes failed three ways); slew and capacitance misses left after the repair on the final routes (the flag net above, and the SRAM read data pins, which repair does not buffer); the port-register clock arrival in scan shift (1.289 against 1.2 ns); the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`); mutant 98, which no test at the ports has killed (the bench may not reach inside the design). The make signoff run was resumed twice in its clone after global-route fixes; its stages to the tree were built from the empty build folder on commit ce7cb4b and kept, since their inputs did not change (runs/backend_sixth_pass.rst).
 
 ## Using the repository
 
