@@ -439,3 +439,75 @@ passed in every mode at ss, tt and ff:
 
 B4 routed had core_clk 0.531 / 2.876 ns at ss: the field taps by column
 took the skew down by 0.18 ns after routing, as they did after the tree.
+
+``make signoff`` and ``signoff run --release``
+----------------------------------------------
+
+.. list-table:: ``make signoff`` summary of the release run (from its last resumption, 15:32 UTC)
+   :header-rows: 1
+
+   * - step
+     - result
+     - seconds
+   * - backend
+     - PASS
+     - 7,656
+   * - handoff
+     - PASS
+     - 267
+   * - signoff
+     - FAIL (SIGNOFF FAIL, 24 checks pass)
+     - 4,173
+   * - check-scan
+     - PASS (16 chains, at most 760 flops, shift simulation through all)
+     - 153
+   * - fourstate
+     - PASS (400 checks of every control output)
+     - 74
+   * - check-clocks
+     - PASS (every mode at ss, tt and ff; figures above)
+     - 904
+   * - check-floorplan
+     - PASS (46.2% at the floorplan, 49.3% placed and routed)
+     - 43
+
+In all, 13,270 s from the last resumption and 18,734 s from the clean
+start at 14:01 UTC, which includes the two global-route forms stopped on
+the way. The ``--record`` run rewrote runs/signoff.csv with B6's figures.
+
+``signoff run signoff/frostfish_evr.toml --release -j 6`` ran once, on a
+copy of the final database, synthesized netlist, GDS and SRAM views in a
+checkout of the same commit, beside ``make signoff``'s own run (4,959 s)::
+
+    SIGNOFF FAIL frostfish_evr (not signed off): 24 passed; failed: antenna,
+    drc, slack, clocks, electrical, record; not applicable: frozen,
+    rebuilt, levels, faults
+
+The release bars allow nothing open, so the pending items fail; drc fails
+on the stale npc.2 row as above; and record fails because the figures
+recorded in that commit were run B3's (setup -2.103 ns, hold -1.713 ns,
+4.353 m of wire against B6's -2.432 ns, -0.248 ns and 4.596 m).
+
+Release 1.0 is the build of commit 1a658e6 made by this run, and it is not
+signed off.
+
+What B6 leaves for the next pass
+--------------------------------
+
+* Setup at ss, func_high: the flag whose input register stands far from
+  its pin (``arr0_flags[326]``, one buf_16 over 851 fF). The flag input
+  registers want the same placement as the flag groups, beside their port
+  buffers, or a repeater chain that the final routes' repair builds. Then
+  the occupancy registers into the crossbar selects (-1.235 ns) and
+  capture_valid into committed in func_low (-1.234 ns).
+* Recovery in scan shift (-1.693 ns, B4 -3.849 ns): the core reset net's
+  buffers in series want a balanced tree.
+* Scan shift hold at ``scan_in[0]`` (0.158 to 0.248 ns): a delay cell at
+  the first SCD pins in every chain that starts at a scan port.
+* Antennas: 696 nets. A diode round on the final routes that finishes, or
+  a round after detailed routing in the ECO stage with the router's
+  incremental mode.
+* Port-register arrival in scan shift (1.289 against 1.2 ns): read the
+  early registers' trees.
+* Capacitance on the SRAM read data pins (up to 146.6 fF against
+  27.56 fF): a buffer beside each read data pin, as the SRAM inputs have.

@@ -168,10 +168,10 @@ B5, ``backend_sixth_pass.rst`` for B6.
      - 311 buffers and 329 resized cells from the repair on the final routes
    * - B6
      - 2ef5425 RTL, flow of 1a658e6 (release run, ``make signoff`` in a clean clone; stages to the tree built at ce7cb4b from the empty build folder)
-     - GDS, hand-off views and a whole sign-off run
-     - -0.039 after the tree; -1.201 at global route (expect_base into arr1_stall); routed: see runs/backend_sixth_pass.rst
-     - -0.159 after the tree; -90.4 at global route
-     - see runs/backend_sixth_pass.rst
+     - GDS, hand-off views and a whole sign-off run (SIGNOFF FAIL, 24 checks pass); release 1.0
+     - -0.039 after the tree; -1.201 at global route (expect_base into arr1_stall); -2.432 routed (sign-off, func_high, ss; one flag net); -1.234 in func_low
+     - -0.159 after the tree; -90.4 at global route; -119.9 routed
+     - func_high and func_low pass; -0.158 / -0.248 / -0.218 (scan_shift, ss / tt / ff); recovery -1.693 (scan_shift, ss)
      - 0
-     - 0 router violations after 87 minutes; 696 antenna nets in the router's check (7,587 diodes on the first routes)
+     - 0 router violations after 87 minutes; DRC 0 markers; 696 antenna nets (7,587 diodes on the first routes)
      - 3,084,280 um2 with the SRAMs at global route (49%)
