@@ -216,8 +216,9 @@ or met2 is moved to met3 (along x) or met4 (along y), where the wire has a
 fifth of the resistance.
 
 Slew and capacitance are repaired on the final global routes' own
-parasitics before detailed routing, and the diodes of the final routes go in
-there too, since a round of diodes after detailed routing routes every net
+parasitics before detailed routing. Diodes go in on the first global routes
+at a 30% ratio margin: a round on the final routes did not finish in any of
+three forms (run B6), and a round after detailed routing routes every net
 again. Setup is repaired on placement parasitics: a setup repair on the
 final routes could not be routed again.
 
