@@ -9,8 +9,9 @@ registers are specified in the *Frostfish-EVR interface specification*, the
 floorplan and clocking in the *Frostfish-EVR implementation plan*, and the
 views with their checks in *Hand-off views*.
 
-Everything below refers to run B3, the routed database from which the views
-are written. It is not signed off. Figures that rest on the SRAMs' timing or
+The figures below come from run B6, the release run, whose final database
+the views of release 1.0 are written from, unless they name run B3. It is
+not signed off. Figures that rest on the SRAMs' timing or
 power are estimates, because the macros have a typical Liberty view only.
 
 Pins
@@ -163,7 +164,7 @@ Scan
 In scan shift (``test_mode`` = 1, ``scan_en`` = 1) every register shifts on
 scan_clk in 16 chains: chains 0 to 12 hold the core_clk registers, 13 the
 link domain, 14 the ref domain and 15 the ring domain, none longer than 760
-flops on run B3. ``scan_in`` arrives 10 ns after scan_clk and ``scan_out``
+flops on run B6. ``scan_in`` arrives 10 ns after scan_clk and ``scan_out``
 is required 10 ns before it. With ``test_mode`` = 1 and ``scan_en`` = 0 the
 block captures on scan_clk. ``test_mode`` and ``scan_en`` are static within
 a mode and 0 in both functional modes.
@@ -225,12 +226,12 @@ computed with its supply at all of them.
 
 The static drop allowed from the supply to the cells is 2% per rail (36 mV
 at 1.8 V), and the drops of the block and the chip add. The block's own drop
-on run B3 is 0.05% per rail (0.8 mV), an estimate with 4 mW per SRAM. The
+on run B6 is 0.065% per rail (1.17 mV), an estimate with 4 mW per SRAM. The
 drop from the chip's supply to the block's met5 pins may therefore take up
-to 1.95% (35.2 mV) against run B3. The block's share must be measured again
+to 1.93% (34.8 mV) against run B6. The block's share must be measured again
 on the signed-off database, and the chip's allowance follows it. The block
-draws 174.1 mW at tt on the sustained workload, of which 72.5 mW in the SRAMs
-(an estimate).
+draws 174.4 mW at tt on the sustained workload, of which 72.5 mW in the SRAMs
+(run B6, an estimate).
 
 Keep-outs
 ---------
