@@ -52,7 +52,7 @@ Since run B5: the flag groups stand beside their pins (the flag paths into the o
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, worst first: setup at ss in func_high (one flag whose input register stands far from its pin, driven through one buf_16 over 851 fF; the occupancy registers' output paths into the crossbar selects, -1.235 ns, the side that lost when the registers moved beside their pins); capture_valid into committed in func_low (-1.234 ns); recovery of the reset tree in scan shift (-1.693 ns; a chain of buffers in series on the core reset net wants a balanced tree); scan shift hold at scan_in[0] (0.25 ns); the 696 antenna nets (no diode round after detailed routing, each a whole detailed route; a round on the final global routes failed three ways); slew and capacitance misses left after the repair on the final routes (the flag net above, and the SRAM read data pins, which repair does not buffer); the port-register clock arrival in scan shift (1.289 against 1.2 ns); the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`); mutant 98, which no test at the ports has killed (the bench may not reach inside the design). The make signoff run was resumed twice in its clone after global-route fixes; its stages to the tree were built from the empty build folder on commit ce7cb4b and kept, since their inputs did not change (runs/backend_sixth_pass.rst).
+Open items, worst first: setup at ss in func_high (one flag whose input register stands far from its pin, driven through one buf_16 over 851 fF; the occupancy registers' output paths into the crossbar selects, -1.235 ns, the side that lost when the registers moved beside their pins); capture_valid into committed in func_low (-1.234 ns); recovery of the reset tree in scan shift (-1.693 ns; on B4's placement the core reset net ran through twelve buf_16 in series, which want a balanced tree; not yet read on B6); scan shift hold at scan_in[0] (0.25 ns); the 696 antenna nets (no diode round after detailed routing, each a whole detailed route; a round on the final global routes failed three ways); slew and capacitance misses left after the repair on the final routes (the flag net above, and the SRAM read data pins, which the repair left); the port-register clock arrival in scan shift (1.289 against 1.2 ns); the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`); mutant 98, which no test at the ports has killed (the bench may not reach inside the design). The make signoff run was resumed twice in its clone after global-route fixes; its stages to the tree were built from the empty build folder on commit ce7cb4b and kept, since their inputs did not change (runs/backend_sixth_pass.rst).
 
 ## Using the repository
 
