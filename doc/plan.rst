@@ -218,9 +218,27 @@ fifth of the resistance.
 Slew and capacitance are repaired on the final global routes' own
 parasitics before detailed routing. Diodes go in on the first global routes
 at a 30% ratio margin: a round on the final routes did not finish in any of
-three forms (run B6), and a round after detailed routing routes every net
-again. Setup is repaired on placement parasitics: a setup repair on the
-final routes could not be routed again.
+three forms (run B6). Setup is repaired on placement parasitics before
+routing.
+
+The routed database then goes through an ECO stage of its own
+(``flow/eco.tcl``), on the routed stage's extraction with the kit's rules at
+each corner:
+
+* slew and capacitance repair at ss, then a chain of repeaters every 400 um
+  on each net that still breaks a limit, and a buffer beside each SRAM read
+  data pin whose net does, then setup repair by sizing, in func_high;
+* hold repair at ff in func_high and at ss and ff in scan shift;
+* in scan shift at ss, the core reset's repeaters fed in parallel from
+  branch drivers, with the reset multiplexer moved to their centre, and a
+  clock delay cell ahead of the ring test multiplexer's scan input;
+* a detailed route of every net that a new, resized or moved cell touches,
+  with every other cell locked in place;
+* a diode beside each gate pin that still breaks the antenna rule on the
+  routed wires, and a route of those nets.
+
+The extraction runs in a session of its own, since the extractor rewrites
+the wires that it reads and the router then refuses some of them.
 
 Every crossing has a synchronizer behind a wrapper and a bound of at most
 10 ns (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).

@@ -45,6 +45,13 @@ export ROUTE_ANTENNA_ROUNDS ?= 0
 export DROUTE_END_ITER ?= 64
 # Detailed routes of the ECO before it stops on a pin without access point
 export ECO_ROUTE_ATTEMPTS ?= 12
+# Distance between the ECO's repeaters on a net that still breaks the slew
+# limit, in um
+export ECO_REPEATER_SPACING ?= 400
+# Repeaters of the core reset fed by one branch driver in the ECO
+export RESET_BRANCH_LOADS ?= 6
+# Delay ahead of the ring test multiplexer's scan clock input
+export RING_SCAN_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s50_1
 # A trunk guide on met1 or met2 longer than this many gcells goes to met3 or met4
 export TRUNK_GUIDE_GCELLS ?= 4
 
@@ -56,8 +63,8 @@ $(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/sc
 $(call stamp,cts,$(STAGE_VARS_CTS),$(BUILD)/scan.stamp $(BACKEND_SETUP) flow/cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/cts_hold.tcl)
 $(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTION) $(GRT_ANTENNA_MARGIN) $(TRUNK_GUIDE_GCELLS),$(BUILD)/cts.stamp $(BACKEND_SETUP) flow/global_route.tcl flow/trunk_guides.tcl)
 $(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
-$(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(DROUTE_END_ITER) $(ECO_ROUTE_ATTEMPTS),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/eco.tcl)
-$(call stamp,finish,,$(BUILD)/route.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
+$(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(DROUTE_END_ITER) $(ECO_ROUTE_ATTEMPTS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl)
+$(call stamp,finish,,$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
 
@@ -100,21 +107,25 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/5_1_grt.odb
 	$(call run_stage,5_route,NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route.tcl)
 
 # ECO ON THE ROUTED DATABASE
-# Repair on the routed stage's extraction, one corner and mode a pass, new
-# cells in free sites with every other cell locked, then one detailed route
-# of the nets that the passes changed. Not yet part of the chain to finish:
-# on run B3's routed database the detailed route of the changed nets still
-# left 4,456 violations, most of them met1 shorts, after 64 iterations.
+# Edits and repairs on the routed stage's extraction, one corner and mode a
+# pass, new cells in free sites with every other cell locked, then one
+# detailed route of the nets that the passes changed, and diodes beside the
+# gate pins that still break the antenna rule, with a route of their nets.
 ECO_SESSION := ECO_EXTRACTED=5_route $(OPENROAD) flow/eco.tcl
-eco: $(BUILD)/5_6_eco.odb
-$(BUILD)/5_2_eco_setup.odb: $(BUILD)/eco.stamp $(BUILD)/5_route.odb
+eco: $(BUILD)/5_7_eco_antenna.odb
+
+# The routed stage's extraction, one corner a session
+$(BUILD)/5_route_%.spef: $(BUILD)/eco.stamp $(BUILD)/5_route.odb
+	$(call run_stage,5_route_$*_spef,CORNERS=$* CHECK_STAGE=5_route NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/5_2_eco_setup.odb: $(BUILD)/eco.stamp $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef
 	$(call run_stage,5_2_eco_setup,ECO_PASS=setup ECO_STAGES="5_route 5_2_eco_setup" NUM_THREADS=$(BACKEND_THREADS) CORNERS=slow SIGNOFF_MODE=func_high $(ECO_SESSION))
 
 $(BUILD)/5_3_eco_hold.odb: $(BUILD)/eco.stamp $(BUILD)/5_2_eco_setup.odb
 	$(call run_stage,5_3_eco_hold,ECO_PASS=hold ECO_STAGES="5_2_eco_setup 5_3_eco_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=func_high $(ECO_SESSION))
 
 $(BUILD)/5_4_eco_shift.odb: $(BUILD)/eco.stamp $(BUILD)/5_3_eco_hold.odb
-	$(call run_stage,5_4_eco_shift,ECO_PASS=hold ECO_STAGES="5_3_eco_hold 5_4_eco_shift" NUM_THREADS=$(BACKEND_THREADS) CORNERS=slow SIGNOFF_MODE=scan_shift $(ECO_SESSION))
+	$(call run_stage,5_4_eco_shift,ECO_PASS=shift ECO_STAGES="5_3_eco_hold 5_4_eco_shift" NUM_THREADS=$(BACKEND_THREADS) CORNERS=slow SIGNOFF_MODE=scan_shift $(ECO_SESSION))
 
 $(BUILD)/5_5_eco_shift_hold.odb: $(BUILD)/eco.stamp $(BUILD)/5_4_eco_shift.odb
 	$(call run_stage,5_5_eco_shift_hold,ECO_PASS=hold ECO_STAGES="5_4_eco_shift 5_5_eco_shift_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=scan_shift $(ECO_SESSION))
@@ -122,9 +133,12 @@ $(BUILD)/5_5_eco_shift_hold.odb: $(BUILD)/eco.stamp $(BUILD)/5_4_eco_shift.odb
 $(BUILD)/5_6_eco.odb: $(BUILD)/eco.stamp $(BUILD)/5_5_eco_shift_hold.odb
 	$(call run_stage,5_6_eco,ECO_PASS=route ECO_STAGES="5_5_eco_shift_hold 5_6_eco" NUM_THREADS=$(ROUTE_THREADS) $(ECO_SESSION))
 
+$(BUILD)/5_7_eco_antenna.odb: $(BUILD)/eco.stamp $(BUILD)/5_6_eco.odb
+	$(call run_stage,5_7_eco_antenna,ECO_PASS=antenna ECO_STAGES="5_6_eco 5_7_eco_antenna" NUM_THREADS=$(ROUTE_THREADS) $(ECO_SESSION))
+
 # FINISH
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_route.odb
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_7_eco_antenna.odb
 	$(call run_stage,6_final,$(BACKEND_OPENROAD) flow/finish.tcl)
 
 gds: $(BUILD)/6_final.gds

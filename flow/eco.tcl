@@ -1,17 +1,18 @@
 source flow/backend_setup.tcl
 
 # ECO ON THE ROUTED DATABASE
-# A repair pass reads the routed database with the extraction of the first
-# routed stage, repairs one corner and one mode, and places the new cells in
-# free sites with every other cell locked. Wires are left alone until the
-# routing pass, which takes the wires off every net that a new or resized
-# cell touches and routes those nets again on the guides that each pass's
-# incremental global route left. Each pass appends the cells that
-# it added or resized to a list beside its database.
+# An edit pass reads the routed database with its extraction at one corner,
+# makes its edits and repairs in one mode, and places the new cells in free
+# sites with every other cell locked. Wires are left alone until a routing
+# pass, which takes the wires off every net that a new or changed cell
+# touches and routes those nets again on the guides that the incremental
+# global routes left. Each pass appends the cells that it added or changed to
+# a list beside its database.
 lassign $::env(ECO_STAGES) input output
 set pass $::env(ECO_PASS)
 load_design $input
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 set changed_file $build/${output}.changed
 set changed {}
@@ -21,25 +22,77 @@ if {[file exists $build/${input}.changed]} {
   close $handle
 }
 
-if {$pass eq "route"} {
-  # ROUTING OF THE CHANGED NETS
-  set nets {}
-  foreach name $changed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL"} { dict set nets [$net getName] $net }
+# Each cell's master and connections, so that a cell that a pass resized,
+# added or reconnected is found afterwards.
+proc cell_state {inst} {
+  set state [[$inst getMaster] getName]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+proc driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  error "[$net getName] has no driving cell"
+}
+set moved {}
+
+proc add_cell {name master_name location} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# PLACEMENT OF NEW AND CHANGED CELLS
+# Every cell that the pass left as it was is locked, so that legalizing moves
+# only new and changed cells and no routed pin moves. Pin swaps are left out
+# of the repairs, since they change a cell's nets and not its master.
+proc place_changes {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {$name ni $::moved && [dict exists $::before $name] && [dict get $::before $name] eq [cell_state $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend ::changed $name
     }
   }
-  set rerouted 0
-  dict for {name net} $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr rerouted
-  }
-  puts "eco: [llength $changed] cells changed, $rerouted nets to route again"
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  connect_supplies
+  set handle [open $::changed_file w]
+  puts $handle [join [lsort -unique $::changed] "\n"]
+  close $handle
+  puts "eco $::pass: [llength [lsort -unique $::changed]] cells changed so far"
+}
 
+if {$pass in {route antenna}} {
+  # ROUTING OF THE CHANGED NETS
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
   set route_options [list -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
 
@@ -55,7 +108,21 @@ if {$pass eq "route"} {
       set handle [open $log]
       set text [read $handle]
       close $handle
-      if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} { error "$label, attempt $attempt: $message" }
+      # DRT-1010: a routed net that no pass touched has a wire that the
+      # router reads as not orthogonal where it meets a macro pin. It is
+      # routed again.
+      set skewed [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $text]
+      if {[llength $skewed]} {
+        foreach name [lsort -unique [lmap {line name} $skewed {set name}]] {
+          set net [[ord::get_db_block] findNet $name]
+          if {$net eq "NULL"} { error "$label: DRT-1010 names $name, not in the design" }
+          if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+          puts "$label, attempt $attempt: $name read as not orthogonal, routed again"
+        }
+        continue
+      }
+      if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
         error "$label, attempt $attempt: $message"
       }
       set slash [string last / $pin]
@@ -69,14 +136,62 @@ if {$pass eq "route"} {
   proc route_once {} {
     detailed_route -output_drc $::route_report {*}$::route_options
   }
-  route_nets ${output}_drc
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    incr round
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-    connect_supplies
-    route_nets ${output}_drc_$round
+
+  if {$pass eq "antenna"} {
+    # DIODES AFTER DETAILED ROUTING
+    # Each gate pin that breaks the rule on the routed wires gets a diode
+    # beside it. Its net is routed again with the diode, so the gate and the
+    # diode share one short stub.
+    global_route -start_incremental
+    check_antennas -report_file $reports/${output}_antenna_before.txt
+    set handle [open $reports/${output}_antenna_before.txt]
+    set net_name ""
+    set pin_name ""
+    set victims {}
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+      if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+      if {[string match "*(VIOLATED)*" $line] && $pin_name ne ""} { dict set victims $pin_name $net_name }
+    }
+    close $handle
+    set count 0
+    dict for {pin_name net_name} $victims {
+      set slash [string last / $pin_name]
+      set gate [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      set net [$block findNet $net_name]
+      if {$gate eq "NULL" || $net eq "NULL"} { error "antenna report names $pin_name on $net_name, not in the design" }
+      set diode [add_cell eco_diode_$count sky130_fd_sc_hd__diode_2 [$gate getLocation]]
+      [$diode findITerm DIODE] connect $net
+      incr count
+    }
+    puts "eco antenna: [dict size $victims] gate pins break the rule, $count diodes"
+    place_changes
+    set changed [lsort -unique $changed]
+    global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+    # Only the nets of the new diodes are routed again.
+    set names {}
+    for {set index 0} {$index < $count} {incr index} { lappend names eco_diode_$index }
+  } else {
+    set names $changed
   }
+
+  set nets {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+  }
+  set rerouted 0
+  dict for {name net} $nets {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+  }
+  puts "eco $pass: [llength $names] cells, $rerouted nets to route again"
+  route_nets ${output}_drc
   check_antennas -report_file $reports/${output}_antenna.txt
   write_db $build/$output.odb
   exit
@@ -84,9 +199,9 @@ if {$pass eq "route"} {
 
 # CONSTRAINTS AND PARASITICS
 # Functional passes free scan_en as the tree's repair does; a scan shift pass
-# reads that mode as it stands. The extraction is that of the routed input
-# stage (flow/parasitics.tcl), so nets split by an earlier pass keep their
-# old wire's values and new nets are estimated.
+# reads that mode as it stands. Every pass reads the routed stage's extraction
+# at its corner (flow/extract.tcl), so nets split by an earlier pass keep their
+# old wire's values and new nets have none until they are routed.
 if {$::env(SIGNOFF_MODE) eq "scan_shift"} {
   set ::clock_tree_built 1
   load_constraints
@@ -94,22 +209,10 @@ if {$::env(SIGNOFF_MODE) eq "scan_shift"} {
   load_built_constraints
 }
 set stage $::env(ECO_EXTRACTED)
+foreach corner $corners {
+  if {![file exists $build/${stage}_$corner.spef]} { error "no extraction of $stage at $corner" }
+}
 source flow/parasitics.tcl
-
-# Each cell's master and connections, so that a cell that the pass resized,
-# added or reconnected is found afterwards.
-proc cell_state {inst} {
-  set state [[$inst getMaster] getName]
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return $state
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
 
 # The RTL's clock cells are released for hold buffers on their enables, and
 # must keep their masters.
@@ -125,9 +228,218 @@ report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
+
+if {$pass eq "shift"} {
+  # CORE RESET DISTRIBUTION
+  # The electrical repair strung the core reset's buffers in series, eleven
+  # deep from the reset multiplexer, and left the multiplexer 1 mm north of
+  # its loads (run B6: rst_n to the banks' reset pins in 11.9 ns in scan
+  # shift, against the 10 ns bound). The multiplexer and its inverter go to
+  # the centre of the buffers, and each buffer is fed from a branch driver of
+  # its own group along x, the branch drivers from a west and an east trunk.
+  set root [$block findNet core_rst_n_sync]
+  if {$root eq "NULL"} { error "core_rst_n_sync not found" }
+  set root_driver [driver $root]
+  set multiplexer [driver [[$root_driver findITerm A] getNet]]
+
+  set buffers {}
+  set frontier [list $root]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
+      lappend buffers $inst
+      lappend frontier [[$inst findITerm X] getNet]
+    }
+  }
+  puts "reset tree: [llength $buffers] buffers below [$root_driver getName]"
+
+  set middle [centre $buffers]
+  $multiplexer setLocation {*}$middle
+  $root_driver setLocation [expr {[lindex $middle 0] + 20000}] [lindex $middle 1]
+  lappend moved [$multiplexer getName] [$root_driver getName]
+
+  set buffers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $buffers]
+  set group_size $::env(RESET_BRANCH_LOADS)
+  set trunks {}
+  foreach side {west east} {
+    set trunk_net [odb::dbNet_create $block reset_trunk_$side]
+    dict set trunks $side $trunk_net
+  }
+  set groups [expr {int(ceil([llength $buffers] / double($group_size)))}]
+  set side_members {west {} east {}}
+  for {set index 0} {$index < $groups} {incr index} {
+    set members [lrange $buffers [expr {$index * $group_size}] [expr {($index + 1) * $group_size - 1}]]
+    set side [expr {$index < $groups / 2 ? "west" : "east"}]
+    set branch_net [odb::dbNet_create $block reset_branch_${index}_net]
+    set branch [add_cell reset_branch_$index sky130_fd_sc_hd__buf_16 [centre $members]]
+    [$branch findITerm A] connect [dict get $trunks $side]
+    [$branch findITerm X] connect $branch_net
+    foreach inst $members {
+      set term [$inst findITerm A]
+      $term disconnect
+      $term connect $branch_net
+    }
+    dict lappend side_members $side $branch
+  }
+  dict for {side members} $side_members {
+    set trunk [add_cell reset_trunk_${side}_buffer sky130_fd_sc_hd__buf_16 [centre $members]]
+    [$trunk findITerm A] connect $root
+    [$trunk findITerm X] connect [dict get $trunks $side]
+  }
+  puts "reset tree: $groups branch drivers of at most $group_size buffers, two trunks"
+
+  # SCAN CLOCK INTO THE RING DOMAIN
+  # In scan shift the ring domain's registers take scan_clk through a short
+  # branch and the link domain's through a long one to the link pin's
+  # corner, so their port registers lay 2.5 ns apart at ss in run B6 (1.289
+  # ns from the mean against 1.2). A clock delay cell ahead of the ring test
+  # multiplexer's scan input brings them together. The functional ring_clk
+  # does not pass it.
+  set ring_mux [$block findInst u_clock_control.u_ring_test_mux.u_cell]
+  set ring_scan [$ring_mux findITerm A1]
+  set scan_net [$ring_scan getNet]
+  set delayed [odb::dbNet_create $block ring_scan_clk_delayed]
+  $delayed setSigType CLOCK
+  set delay_cell [add_cell ring_scan_clk_delay $::env(RING_SCAN_DELAY_CELL) [$ring_mux getLocation]]
+  [$delay_cell findITerm A] connect $scan_net
+  [$delay_cell findITerm X] connect $delayed
+  $ring_scan disconnect
+  $ring_scan connect $delayed
+  $delay_cell setDoNotTouch 1
+
+  report_tns -digits 3
+  report_wns -digits 3
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "sizeup,buffer" -skip_pin_swap
+}
+
+# REPEATERS ON LONG NETS
+# The electrical repair cannot buffer a net that has only its extraction
+# (RSZ-0075), so a net whose slew or load still breaks the limit at this
+# corner gets a chain of repeaters from its driver towards its sinks' centre,
+# evenly spaced at about ECO_REPEATER_SPACING um. A macro output gets a buffer beside its
+# pin first, so that the macro drives only a short stub. Clock nets, such as
+# a clock pin buffer's net to its multiplexers, get clock buffers; the
+# multiplexers' outputs feed every register of their clock, so the skew
+# among those does not change. In run B6 one flag net ran 3.1 mm on met1 for
+# 1.1 mm between its buffer and its input register (6.7 ns slew at ss), and
+# the scan outputs ran 3 mm from their last flops.
+proc pin_point {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [[lindex [$term getBPins] 0] getBBox]
+  } else {
+    set box [$term getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc repeat_net {net} {
+  set source ""
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set source $term } elseif {[$term isInputSignal]} { lappend sinks $term }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "INPUT"} { set source $term } else { lappend sinks $term }
+  }
+  if {$source eq "" || ![llength $sinks]} { return 0 }
+  lassign [pin_point $source] x0 y0
+  set x1 0
+  set y1 0
+  foreach term $sinks {
+    lassign [pin_point $term] x y
+    set x1 [expr {$x1 + $x / [llength $sinks]}]
+    set y1 [expr {$y1 + $y / [llength $sinks]}]
+  }
+  set spacing [expr {round($::env(ECO_REPEATER_SPACING) * 1000)}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set from_port [string match *dbBTerm* $source]
+  set points {}
+  if {!$from_port && [[[$source getInst] getMaster] isBlock]} { lappend points 0 }
+  set count [expr {round(double($length) / $spacing)}]
+  for {set index 1} {$index <= $count} {incr index} { lappend points [expr {$length * $index / ($count + 1)}] }
+  if {![llength $points]} { return 0 }
+
+  # The net keeps its ports: from an input port the sinks move to the last
+  # repeater's net, otherwise the driver moves to the first one's.
+  set head [odb::dbNet_create $::block eco_repeat_[incr ::repeated_nets]]
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  if {$clock} { $head setSigType CLOCK }
+  if {$from_port} {
+    foreach term $sinks { $term disconnect; $term connect $head }
+    set input $net
+    set last $head
+  } else {
+    $source disconnect
+    $source connect $head
+    set input $head
+    set last $net
+  }
+
+  # Repeaters along x first, then y, the last one driving every sink.
+  foreach step $points {
+    set along_x [expr {min($step, abs($x1 - $x0))}]
+    set along_y [expr {$step - $along_x}]
+    set x [expr {$x0 + ($x1 >= $x0 ? $along_x : -$along_x)}]
+    set y [expr {$y0 + ($y1 >= $y0 ? $along_y : -$along_y)}]
+    set name eco_repeater_[incr ::repeaters]
+    set kind [expr {$clock ? "clkbuf" : "buf"}]
+    set cell [add_cell $name sky130_fd_sc_hd__${kind}_[expr {$step == 0 ? 4 : 8}] [list $x $y]]
+    [$cell findITerm A] connect $input
+    if {$step == [lindex $points end]} {
+      [$cell findITerm X] connect $last
+    } else {
+      set input [odb::dbNet_create $::block ${name}_net]
+      if {$clock} { $input setSigType CLOCK }
+      [$cell findITerm X] connect $input
+    }
+  }
+  return [llength $points]
+}
+
+# Nets whose pins break the slew or capacitance limit after the repair
+set repeaters 0
+set repeated_nets 0
+proc repeat_long_nets {} {
+  set first $::repeated_nets
+  set report $::reports/eco_slew_query.txt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report]
+  set nets {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin ne ""} {
+      set term [sta::sta_to_db_pin $sta_pin]
+    } else {
+      set port [get_ports -quiet $pin]
+      if {$port eq ""} { error "slew report names $pin, not in the design" }
+      set term [sta::sta_to_db_port $port]
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+  close $handle
+  set count 0
+  dict for {name net} $nets {
+    set added [repeat_net $net]
+    if {$added} { puts "repeaters: $name $added" }
+    incr count $added
+  }
+  puts "repeaters: [dict size $nets] nets over the limits, $count repeaters on [expr {$::repeated_nets - $first}] of them"
+}
+
 if {$pass eq "setup"} {
   repair_electrical
+  repeat_long_nets
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "sizeup,buffer,clone" -skip_pin_swap
+  # The sizing loads some drivers past the slew limit again.
+  repair_electrical
+  repeat_long_nets
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
 
@@ -137,34 +449,8 @@ foreach entry $clock_cells {
   $inst setDoNotTouch 1
 }
 
-# PLACEMENT OF THE NEW CELLS
-# Every cell that the pass left as it was is locked, so that legalizing moves
-# only new and changed cells and no routed pin moves. Pin swaps are left out
-# of the repair, since they change a cell's nets and not its master.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $name
-  }
-}
-set removed [expr {[dict size $before] + [llength $changed] - [llength $locked] - [llength [$block getInsts]]}]
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-connect_supplies
+place_changes
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
-
-set handle [open $changed_file w]
-puts $handle [join [lsort -unique $changed] "\n"]
-close $handle
-puts "eco $pass: [llength [lsort -unique $changed]] cells changed so far, $removed removed"
 write_db $build/$output.odb
 
 report_tns -digits 3
