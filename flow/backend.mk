@@ -43,8 +43,6 @@ export GRT_ANTENNA_MARGIN ?= 30
 # break the rule are reported in 5_route_antenna.txt and by sign-off.
 export ROUTE_ANTENNA_ROUNDS ?= 0
 export DROUTE_END_ITER ?= 64
-# Detailed routes of the ECO before it stops on a pin without access point
-export ECO_ROUTE_ATTEMPTS ?= 12
 # Distance between the ECO's repeaters on a net that still breaks the slew
 # limit, in um
 export ECO_REPEATER_SPACING ?= 400
@@ -63,7 +61,7 @@ $(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/sc
 $(call stamp,cts,$(STAGE_VARS_CTS),$(BUILD)/scan.stamp $(BACKEND_SETUP) flow/cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/cts_hold.tcl)
 $(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTION) $(GRT_ANTENNA_MARGIN) $(TRUNK_GUIDE_GCELLS),$(BUILD)/cts.stamp $(BACKEND_SETUP) flow/global_route.tcl flow/trunk_guides.tcl)
 $(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
-$(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(DROUTE_END_ITER) $(ECO_ROUTE_ATTEMPTS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl)
+$(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(DROUTE_END_ITER) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl)
 $(call stamp,finish,,$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
@@ -108,11 +106,11 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/5_1_grt.odb
 
 # ECO ON THE ROUTED DATABASE
 # Edits and repairs on the routed stage's extraction, one corner and mode a
-# pass, new cells in free sites with every other cell locked, then one
-# detailed route of the nets that the passes changed, and diodes beside the
-# gate pins that still break the antenna rule, with a route of their nets.
+# pass, new cells in free sites with every other cell locked, then diodes
+# beside the gate pins that break the antenna rule and a detailed route of
+# every signal net from its global route.
 ECO_SESSION := ECO_EXTRACTED=5_route $(OPENROAD) flow/eco.tcl
-eco: $(BUILD)/5_7_eco_antenna.odb
+eco: $(BUILD)/5_6_eco.odb
 
 # The routed stage's extraction, one corner a session
 $(BUILD)/5_route_%.spef: $(BUILD)/eco.stamp $(BUILD)/5_route.odb
@@ -133,12 +131,9 @@ $(BUILD)/5_5_eco_shift_hold.odb: $(BUILD)/eco.stamp $(BUILD)/5_4_eco_shift.odb
 $(BUILD)/5_6_eco.odb: $(BUILD)/eco.stamp $(BUILD)/5_5_eco_shift_hold.odb
 	$(call run_stage,5_6_eco,ECO_PASS=route ECO_STAGES="5_5_eco_shift_hold 5_6_eco" NUM_THREADS=$(ROUTE_THREADS) $(ECO_SESSION))
 
-$(BUILD)/5_7_eco_antenna.odb: $(BUILD)/eco.stamp $(BUILD)/5_6_eco.odb
-	$(call run_stage,5_7_eco_antenna,ECO_PASS=antenna ECO_STAGES="5_6_eco 5_7_eco_antenna" NUM_THREADS=$(ROUTE_THREADS) $(ECO_SESSION))
-
 # FINISH
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_7_eco_antenna.odb
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_6_eco.odb
 	$(call run_stage,6_final,$(BACKEND_OPENROAD) flow/finish.tcl)
 
 gds: $(BUILD)/6_final.gds

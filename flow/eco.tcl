@@ -3,11 +3,10 @@ source flow/backend_setup.tcl
 # ECO ON THE ROUTED DATABASE
 # An edit pass reads the routed database with its extraction at one corner,
 # makes its edits and repairs in one mode, and places the new cells in free
-# sites with every other cell locked. Wires are left alone until a routing
-# pass, which takes the wires off every net that a new or changed cell
-# touches and routes those nets again on the guides that the incremental
-# global routes left. Each pass appends the cells that it added or changed to
-# a list beside its database.
+# sites with every other cell locked. Wires are left alone until the routing
+# pass, which adds diodes and routes every signal net again on the global
+# routes, those that the incremental global routes left included. Each pass
+# appends the cells that it added or changed to a list beside its database.
 lassign $::env(ECO_STAGES) input output
 set pass $::env(ECO_PASS)
 load_design $input
@@ -91,107 +90,54 @@ proc place_changes {} {
   puts "eco $::pass: [llength [lsort -unique $::changed]] cells changed so far"
 }
 
-if {$pass in {route antenna}} {
-  # ROUTING OF THE CHANGED NETS
+if {$pass eq "route"} {
+  # ROUTE OF THE CHANGED DESIGN
+  # A detailed route of the changed nets alone, around the wires of the
+  # others, did not finish here (run B7): the router refused wires that an
+  # extraction had rewritten (DRT-1010), and in its fifth iteration it
+  # stopped on a reset pin of a net that no pass had touched, whose access
+  # points its neighbours' new wires covered (DRT-1231), which loses the whole
+  # route (B3: 4,269 violations left after 64 iterations). Every signal net is
+  # therefore routed again from its global route, as in the route stage.
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-  set route_options [list -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1]
+  global_route -start_incremental
 
-  # The router can stop with DRT-1231 on a pin of a net that no pass
-  # touched, whose routed connection it no longer accepts and whose access
-  # points its neighbours' wires now cover. That net loses its wire too, and
-  # the route starts again, at most ECO_ROUTE_ATTEMPTS times.
-  proc route_nets {label} {
-    set ::route_report $::reports/${label}.rpt
-    for {set attempt 1} {1} {incr attempt} {
-      set log $::reports/${label}_$attempt.log
-      if {![catch {tee -file $log route_once} message]} return
-      set handle [open $log]
-      set text [read $handle]
-      close $handle
-      if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} { error "$label, attempt $attempt: $message" }
-      # DRT-1010: a routed net that no pass touched has a wire that the
-      # router reads as not orthogonal where it meets a macro pin. It is
-      # routed again.
-      set skewed [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $text]
-      if {[llength $skewed]} {
-        foreach name [lsort -unique [lmap {line name} $skewed {set name}]] {
-          set net [[ord::get_db_block] findNet $name]
-          if {$net eq "NULL"} { error "$label: DRT-1010 names $name, not in the design" }
-          if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-          puts "$label, attempt $attempt: $name read as not orthogonal, routed again"
-        }
-        continue
-      }
-      if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-        error "$label, attempt $attempt: $message"
-      }
-      set slash [string last / $pin]
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] eq "NULL"} { error "$label: $pin has no access point and [$net getName] no wire" }
-      odb::dbWire_destroy [$net getWire]
-      puts "$label, attempt $attempt: $pin had no access point, [$net getName] is routed again"
-    }
+  # DIODES
+  # Each gate pin that breaks the antenna rule on the routed wires gets a
+  # diode beside it, since the new route follows the same global routes.
+  check_antennas -report_file $reports/${output}_antenna_before.txt
+  set handle [open $reports/${output}_antenna_before.txt]
+  set net_name ""
+  set pin_name ""
+  set victims {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[string match "*(VIOLATED)*" $line] && $pin_name ne ""} { dict set victims $pin_name $net_name }
   }
-  proc route_once {} {
-    detailed_route -output_drc $::route_report {*}$::route_options
+  close $handle
+  set count 0
+  dict for {pin_name net_name} $victims {
+    set slash [string last / $pin_name]
+    set gate [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [$block findNet $net_name]
+    if {$gate eq "NULL" || $net eq "NULL"} { error "antenna report names $pin_name on $net_name, not in the design" }
+    set diode [add_cell eco_diode_$count sky130_fd_sc_hd__diode_2 [$gate getLocation]]
+    [$diode findITerm DIODE] connect $net
+    incr count
   }
+  puts "eco route: [dict size $victims] gate pins break the antenna rule, $count diodes"
+  place_changes
+  global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
-  if {$pass eq "antenna"} {
-    # DIODES AFTER DETAILED ROUTING
-    # Each gate pin that breaks the rule on the routed wires gets a diode
-    # beside it. Its net is routed again with the diode, so the gate and the
-    # diode share one short stub.
-    global_route -start_incremental
-    check_antennas -report_file $reports/${output}_antenna_before.txt
-    set handle [open $reports/${output}_antenna_before.txt]
-    set net_name ""
-    set pin_name ""
-    set victims {}
-    foreach line [split [read $handle] "\n"] {
-      if {[regexp {^Net: (\S+)} $line -> net_name]} continue
-      if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
-      if {[string match "*(VIOLATED)*" $line] && $pin_name ne ""} { dict set victims $pin_name $net_name }
-    }
-    close $handle
-    set count 0
-    dict for {pin_name net_name} $victims {
-      set slash [string last / $pin_name]
-      set gate [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      set net [$block findNet $net_name]
-      if {$gate eq "NULL" || $net eq "NULL"} { error "antenna report names $pin_name on $net_name, not in the design" }
-      set diode [add_cell eco_diode_$count sky130_fd_sc_hd__diode_2 [$gate getLocation]]
-      [$diode findITerm DIODE] connect $net
-      incr count
-    }
-    puts "eco antenna: [dict size $victims] gate pins break the rule, $count diodes"
-    place_changes
-    set changed [lsort -unique $changed]
-    global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
-    # Only the nets of the new diodes are routed again.
-    set names {}
-    for {set index 0} {$index < $count} {incr index} { lappend names eco_diode_$index }
-  } else {
-    set names $changed
-  }
-
-  set nets {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL"} { dict set nets [$net getName] $net }
-    }
-  }
   set rerouted 0
-  dict for {name net} $nets {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  puts "eco $pass: [llength $names] cells, $rerouted nets to route again"
-  route_nets ${output}_drc
+  puts "eco route: wires taken off $rerouted nets"
+  detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   check_antennas -report_file $reports/${output}_antenna.txt
   write_db $build/$output.odb
   exit
