@@ -12,6 +12,8 @@ Routed layout of run B6, the release run, with fill, streamed to GDS (RTL of com
 
 The design is **not signed off**. RTL, bench, models, constraints, the whole flow to GDS and the hand-off views are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). **Release 1.0** is the build of commit 1a658e6, made by run B6: `make signoff NUM_THREADS=8` in a clean clone with an empty build folder (13,270 s from its last resumption: back end 7,656 s, hand-off 267 s, sign-off run 4,173 s, check-scan 153 s, fourstate 74 s, check-clocks 904 s, check-floorplan 43 s, all the project's own checks passing; 18,734 s from the clean start, with two global-route forms stopped and fixed on the way; runs/backend_sixth_pass.rst). Its whole `signoff run` says SIGNOFF FAIL: 24 checks pass; antenna, slack, clocks and electrical are open in `signoff/pending`, and drc failed only because the commit's pending list still held the npc.2 row, under which nothing fails (the row is now removed). `signoff run --release` on the same database says SIGNOFF FAIL: the same 24 checks pass, antenna, slack, clocks and electrical fail since the release bars allow nothing open, drc fails on the stale npc.2 row, and record fails because the figures recorded in that commit were run B3's (runs/signoff.csv now holds B6's). The figures below are B6's (flow of commit 1a658e6) unless they name another run; every miss stands in `signoff/pending` with its figure and cause.
 
+Since release 1.0 the routed database goes through an ECO stage in the chain to `finish` (`make eco`, `flow/eco.tcl`): slew, capacitance and setup repair at ss on the routed stage's extraction with the kit's own rules, repeaters on the nets that still break a limit, hold repair at ss and ff in func_high and scan shift, the core reset's repeaters fed in parallel with the reset multiplexer beside them, a clock delay ahead of the ring test multiplexer's scan input, diodes beside the gate pins that break the antenna rule, and a detailed route of every signal net. On B6's routed stage its repairs took setup at ss in func_high from -2.432 to -0.781 ns and cleared recovery and hold in scan shift, in the flow's view before the ECO's route (run B7, runs/backend_seventh_pass.rst). The flow's routed extraction used the platform's rule file until then, which read B6's worst path at -0.885 ns where sign-off reads -2.432 ns. B7's route and sign-off are not in this commit's figures; the table below is still B6's.
+
 Since run B5: the flag groups stand beside their pins (the flag paths into the occupancy registers are out of the worst list), the SRAM field's clock taps follow the register columns (no clock pin over 150 ps at tt), slew and capacitance are repaired on the final global routes, and the diodes go in on the first global routes only, since a round on the final routes failed in three forms. Records: runs/backend_sixth_pass.rst (B6), runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4).
 
 | target | limit | measured | source |
@@ -52,7 +54,7 @@ Since run B5: the flag groups stand beside their pins (the flag paths into the o
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, worst first: setup at ss in func_high (one flag whose input register stands far from its pin, driven through one buf_16 over 851 fF; the occupancy registers' output paths into the crossbar selects, -1.235 ns, the side that lost when the registers moved beside their pins); capture_valid into committed in func_low (-1.234 ns); recovery of the reset tree in scan shift (-1.693 ns; on B4's placement the core reset net ran through twelve buf_16 in series, which want a balanced tree; not yet read on B6); scan shift hold at scan_in[0] (0.25 ns); the 696 antenna nets (no diode round after detailed routing, each a whole detailed route; a round on the final global routes failed three ways); slew and capacitance misses left after the repair on the final routes (the flag net above, and the SRAM read data pins, which the repair left); the port-register clock arrival in scan shift (1.289 against 1.2 ns); the ECO stage on the routed database (its route of the changed nets does not converge, `make eco`); mutant 98, which no test at the ports has killed (the bench may not reach inside the design). The make signoff run was resumed twice in its clone after global-route fixes; its stages to the tree were built from the empty build folder on commit ce7cb4b and kept, since their inputs did not change (runs/backend_sixth_pass.rst).
+Open items, worst first: setup at ss in func_high (one flag whose input register stands far from its pin, driven through one buf_16 over 851 fF; the occupancy registers' output paths into the crossbar selects, -1.235 ns, the side that lost when the registers moved beside their pins); capture_valid into committed in func_low (-1.234 ns); recovery of the reset tree in scan shift (-1.693 ns; on B4's placement the core reset net ran through twelve buf_16 in series, which want a balanced tree; not yet read on B6); scan shift hold at scan_in[0] (0.25 ns); the 696 antenna nets (no diode round after detailed routing, each a whole detailed route; a round on the final global routes failed three ways); slew and capacitance misses left after the repair on the final routes (the flag net above, and the SRAM read data pins, which the repair left); the port-register clock arrival in scan shift (1.289 against 1.2 ns); the ECO stage's route (a route of the changed nets alone stopped on DRT-1231 in its fifth iteration, so every net is routed again, which costs a whole detailed route); mutant 98, which no test at the ports has killed (the bench may not reach inside the design). The make signoff run was resumed twice in its clone after global-route fixes; its stages to the tree were built from the empty build folder on commit ce7cb4b and kept, since their inputs did not change (runs/backend_sixth_pass.rst).
 
 ## Using the repository
 
@@ -72,10 +74,10 @@ Other targets:
 | `make bench` | the bench on the RTL through the sign-off |
 | `make model` | the two Murphi models (outside CI) |
 | `make fourstate` | the four-state reset simulation in Icarus |
-| `make scan` / `cts` / `global-route` / `route` / `finish` / `gds` | the back end to `6_final.odb` and `6_final.gds` |
+| `make scan` / `cts` / `global-route` / `route` / `eco` / `finish` / `gds` | the back end to `6_final.odb` and `6_final.gds` |
 | `make check-clocks` / `check-scan` / `check-floorplan` | clock skew and insertion at every corner, Gray-bus skew; scan chains and shift simulation; floorplan and scan targets |
 | `make handoff` | the hand-off views: GDS, LEF with pin antenna data, Liberty per mode and corner, netlists, DEF, SPEF per corner, SDC per mode, and their checks (`make check-handoff`; `doc/handoff.rst`) |
-| `make eco` | the ECO stage on the routed database (repair per corner and mode, route of the changed nets); not yet part of the chain to `finish` |
+| `make eco` | the ECO stage on the routed database: repairs, repeaters and the reset and scan-clock edits per corner and mode on the routed stage's extraction, diodes, and a detailed route of every signal net; `finish` reads its result |
 | `make signoff` | outside CI: rebuild to GDS, hand-off views, the whole `signoff run` and the project's own checks, with a summary |
 | `make image` / `layout-image` | the placement picture, the routed layout picture |
 
