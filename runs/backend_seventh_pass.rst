@@ -187,9 +187,10 @@ its first iterations and then slowed down:
      - 269
 
 B6's route reached zero at its seventeenth iteration, in 87 minutes. B7's
-had taken 150 minutes to its sixteenth iteration when this record was
-written, and the markers had not yet been read, since the router writes
-them only at its end.
+went on to 138 after its eighteenth iteration, 47 after its twenty-first and
+34 after its twenty-seventh, 190 minutes into the route, when this record
+was written. Its markers had not been read, since the router writes them
+only at its end.
 
 What B7 leaves open
 -------------------
