@@ -187,9 +187,9 @@ its first iterations and then slowed down:
      - 269
 
 B6's route reached zero at its seventeenth iteration, in 87 minutes. B7's
-went on to 138 after its eighteenth iteration, 47 after its twenty-first and
-34 after its twenty-seventh, 190 minutes into the route, when this record
-was written. Its markers had not been read, since the router writes them
+went on to 138 after its eighteenth iteration, 47 after its twenty-first,
+34 after its twenty-seventh and 6 after its thirty-fourth, 210 minutes into
+the route, when this record was written. Its markers had not been read, since the router writes them
 only at its end.
 
 What B7 leaves open

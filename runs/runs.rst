@@ -177,10 +177,10 @@ B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7.
      - 3,084,280 um2 with the SRAMs at global route (49%)
    * - B7
      - 2ef5425 RTL, B6's stages to the detailed route, ECO stage of 9ba393e
-     - ECO edit passes; its detailed route of every net was in its twenty-eighth iteration when this row was written
+     - ECO edit passes; its detailed route of every net was in its thirty-fifth iteration when this row was written
      - -2.432 on B6's routed stage with the kit's extraction rules (-0.885 with the platform's); -0.781 after the ECO's repairs, before its route (crossbar selects)
      - -119.9, then -23.9
      - scan shift ss +0.063, ff +0.055, func_high ff +0.066 after the repairs, before the route
      - 
-     - 58,892 violations after the route's first iteration, 269 after its fifteenth, 34 after its twenty-seventh; 699 diodes beside the gate pins that broke the antenna rule on B6's wires
+     - 58,892 violations after the route's first iteration, 269 after its fifteenth, 34 after its twenty-seventh, 6 after its thirty-fourth; 699 diodes beside the gate pins that broke the antenna rule on B6's wires
      - 1,059 cells changed, 260 repeaters
