@@ -50,6 +50,14 @@ export ECO_REPEATER_SPACING ?= 400
 export RESET_BRANCH_LOADS ?= 6
 # Delay ahead of the ring test multiplexer's scan clock input
 export RING_SCAN_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s50_1
+# The ECO's route takes the wires off the nets of every cell in a changed
+# cell's row within this many um of it (0: the cells that abut it), and starts again at most this many times when it stops
+# on a pin without access point
+export ECO_ROUTE_HALO ?= 0
+export ECO_ROUTE_ATTEMPTS ?= 4
+# Rounds of the ECO's detailed route, and the router's iterations in each
+export ECO_ROUTE_ROUNDS ?= 5
+export ECO_ROUTE_ROUND_ITERATIONS ?= 16
 # A trunk guide on met1 or met2 longer than this many gcells goes to met3 or met4
 export TRUNK_GUIDE_GCELLS ?= 4
 
@@ -61,8 +69,9 @@ $(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/sc
 $(call stamp,cts,$(STAGE_VARS_CTS),$(BUILD)/scan.stamp $(BACKEND_SETUP) flow/cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/cts_hold.tcl)
 $(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTION) $(GRT_ANTENNA_MARGIN) $(TRUNK_GUIDE_GCELLS),$(BUILD)/cts.stamp $(BACKEND_SETUP) flow/global_route.tcl flow/trunk_guides.tcl)
 $(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
-$(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(DROUTE_END_ITER) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl)
-$(call stamp,finish,,$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
+$(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl)
+$(call stamp,eco_route,$(ECO_ROUTE_HALO) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_route.tcl)
+$(call stamp,finish,,$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
 
@@ -108,7 +117,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/5_1_grt.odb
 # Edits and repairs on the routed stage's extraction, one corner and mode a
 # pass, new cells in free sites with every other cell locked, then diodes
 # beside the gate pins that break the antenna rule and a detailed route of
-# every signal net from its global route.
+# the changed nets and their neighbours' nets (flow/eco_route.tcl).
 ECO_SESSION := ECO_EXTRACTED=5_route $(OPENROAD) flow/eco.tcl
 eco: $(BUILD)/5_6_eco.odb
 
@@ -128,8 +137,8 @@ $(BUILD)/5_4_eco_shift.odb: $(BUILD)/eco.stamp $(BUILD)/5_3_eco_hold.odb
 $(BUILD)/5_5_eco_shift_hold.odb: $(BUILD)/eco.stamp $(BUILD)/5_4_eco_shift.odb
 	$(call run_stage,5_5_eco_shift_hold,ECO_PASS=hold ECO_STAGES="5_4_eco_shift 5_5_eco_shift_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=scan_shift $(ECO_SESSION))
 
-$(BUILD)/5_6_eco.odb: $(BUILD)/eco.stamp $(BUILD)/5_5_eco_shift_hold.odb
-	$(call run_stage,5_6_eco,ECO_PASS=route ECO_STAGES="5_5_eco_shift_hold 5_6_eco" NUM_THREADS=$(ROUTE_THREADS) $(ECO_SESSION))
+$(BUILD)/5_6_eco.odb: $(BUILD)/eco_route.stamp $(BUILD)/5_5_eco_shift_hold.odb
+	$(call run_stage,5_6_eco,ECO_PASS=route ECO_STAGES="5_5_eco_shift_hold 5_6_eco" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
 
 # FINISH
 finish: $(BUILD)/6_final.odb
