@@ -9,6 +9,8 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 ``backend_second_pass.rst`` for X45, X50R and B2, ``backend_third_pass.rst``
 for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
 B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7.
+The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
+``bench_mutant_98.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ Since run B5: the flag groups stand beside their pins (the flag paths into the o
 | bench on the synthesized and final netlists | all pass, from random and all-ones starts | 24 of 24 on B6's netlists | sign-off `gatesim`, B6 |
 | rate switch under load (requirement 8) | no word lost, duplicated or reordered | passes on the RTL and on B6's synthesized and final netlists (bench `rate_switch`) | sign-off `bench`, `gatesim`, B6 |
 | coverage of the RTL | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivor 98: no test at the ports tells it apart, runs/backend_fourth_pass.rst) | sign-off `mutants`, B6 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 7 in the whole draw (the lost reset of channel 1's `occupancy_from_skid`, equivalent at the ports, runs/bench_mutant_7.rst) and 98 in control (stray bank writes ahead of the write pointer, which no port shows and which the bench may not watch inside the design, runs/bench_mutant_98.rst) | sign-off `mutants`, B6 |
 | four-state reset simulation | no control output unknown after reset | passes on B6's final netlist (400 checks of every control output) | `make fourstate`, B6 |
 | starting utilization | 46% | 46.2% at the floorplan; 49.3% routed (sign-off figure) | `make check-floorplan`, B6 |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
