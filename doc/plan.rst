@@ -232,10 +232,12 @@ each corner:
 * in scan shift at ss, the core reset's repeaters fed in parallel from
   branch drivers, with the reset multiplexer moved to their centre, and a
   clock delay cell ahead of the ring test multiplexer's scan input;
-* a detailed route of every net that a new, resized or moved cell touches,
-  with every other cell locked in place;
 * a diode beside each gate pin that still breaks the antenna rule on the
-  routed wires, and a route of those nets.
+  routed wires;
+* a detailed route (``flow/eco_route.tcl``) of every net that a new, resized
+  or moved cell touches and of the nets of the cells that abut it in its
+  row, around the other wires, with every other cell locked in place, in
+  rounds of 16 router iterations, each round's database kept.
 
 The extraction runs in a session of its own, since the extractor rewrites
 the wires that it reads and the router then refuses some of them.

@@ -189,8 +189,10 @@ its first iterations and then slowed down:
 B6's route reached zero at its seventeenth iteration, in 87 minutes. B7's
 went on to 138 after its eighteenth iteration, 47 after its twenty-first,
 34 after its twenty-seventh and 6 after its thirty-fourth, 210 minutes into
-the route, when this record was written. Its markers had not been read, since the router writes them
-only at its end.
+the route, when this record was written. It still had 6 in its thirty-fifth
+iteration when the session ended, and since the router writes its wires and
+markers only at its end, it left no database. Run B8 routes the same edits in
+another form (``backend_eighth_pass.rst``).
 
 What B7 leaves open
 -------------------

@@ -8,7 +8,7 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 ``placement_timing.rst`` for P2 to P8, ``backend_first_pass.rst`` for B1,
 ``backend_second_pass.rst`` for X45, X50R and B2, ``backend_third_pass.rst``
 for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
-B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7.
+B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7, ``backend_eighth_pass.rst`` for B8.
 The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
 ``bench_mutant_98.rst``.
 
@@ -179,10 +179,19 @@ The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
      - 3,084,280 um2 with the SRAMs at global route (49%)
    * - B7
      - 2ef5425 RTL, B6's stages to the detailed route, ECO stage of 9ba393e
-     - ECO edit passes; its detailed route of every net was in its thirty-fifth iteration when this row was written
+     - ECO edit passes; its detailed route of every net held 6 violations from its thirty-first iteration and ended with the session in its thirty-fifth, leaving no database
      - -2.432 on B6's routed stage with the kit's extraction rules (-0.885 with the platform's); -0.781 after the ECO's repairs, before its route (crossbar selects)
      - -119.9, then -23.9
      - scan shift ss +0.063, ff +0.055, func_high ff +0.066 after the repairs, before the route
      - 
      - 58,892 violations after the route's first iteration, 269 after its fifteenth, 34 after its twenty-seventh, 6 after its thirty-fourth; 699 diodes beside the gate pins that broke the antenna rule on B6's wires
      - 1,059 cells changed, 260 repeaters
+   * - B8
+     - 181ee60
+     - ECO route's first round on B6's routed database, sign-off in a clone
+     - -1.357 (sign-off)
+     - -67.06
+     - -0.011 (scan shift, ff)
+     - 
+     - 239 router violations; 66 DRC markers, 28 LVS shorts
+     - 1,059 cells changed, 699 diodes

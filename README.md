@@ -12,7 +12,7 @@ Routed layout of run B6, the release run, with fill, streamed to GDS (RTL of com
 
 The design is **not signed off**. RTL, bench, models, constraints, the whole flow to GDS and the hand-off views are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). **Release 1.0** is the build of commit 1a658e6, made by run B6: `make signoff NUM_THREADS=8` in a clean clone with an empty build folder (13,270 s from its last resumption: back end 7,656 s, hand-off 267 s, sign-off run 4,173 s, check-scan 153 s, fourstate 74 s, check-clocks 904 s, check-floorplan 43 s, all the project's own checks passing; 18,734 s from the clean start, with two global-route forms stopped and fixed on the way; runs/backend_sixth_pass.rst). Its whole `signoff run` says SIGNOFF FAIL: 24 checks pass; antenna, slack, clocks and electrical are open in `signoff/pending`, and drc failed only because the commit's pending list still held the npc.2 row, under which nothing fails (the row is now removed). `signoff run --release` on the same database says SIGNOFF FAIL: the same 24 checks pass, antenna, slack, clocks and electrical fail since the release bars allow nothing open, drc fails on the stale npc.2 row, and record fails because the figures recorded in that commit were run B3's (runs/signoff.csv now holds B6's). The figures below are B6's (flow of commit 1a658e6) unless they name another run; every miss stands in `signoff/pending` with its figure and cause.
 
-Since release 1.0 the routed database goes through an ECO stage in the chain to `finish` (`make eco`, `flow/eco.tcl`): slew, capacitance and setup repair at ss on the routed stage's extraction with the kit's own rules, repeaters on the nets that still break a limit, hold repair at ss and ff in func_high and scan shift, the core reset's repeaters fed in parallel with the reset multiplexer beside them, a clock delay ahead of the ring test multiplexer's scan input, diodes beside the gate pins that break the antenna rule, and a detailed route of every signal net. On B6's routed stage its repairs took setup at ss in func_high from -2.432 to -0.781 ns and cleared recovery and hold in scan shift, in the flow's view before the ECO's route (run B7, runs/backend_seventh_pass.rst). The flow's routed extraction used the platform's rule file until then, which read B6's worst path at -0.885 ns where sign-off reads -2.432 ns. B7's route and sign-off are not in this commit's figures; the table below is still B6's.
+Since release 1.0 the routed database goes through an ECO stage in the chain to `finish` (`make eco`, `flow/eco.tcl`, `flow/eco_route.tcl`): slew, capacitance and setup repair at ss on the routed stage's extraction with the kit's own rules, repeaters on the nets that still break a limit, hold repair at ss and ff in func_high and scan shift, the core reset's repeaters fed in parallel with the reset multiplexer beside them, a clock delay ahead of the ring test multiplexer's scan input, diodes beside the gate pins that break the antenna rule, and a detailed route of the changed nets and their row neighbours' nets around the other wires, in rounds of 16 router iterations. Run B8 (flow of commit 181ee60 on B6's routed database, runs/backend_eighth_pass.rst) is the latest: its route left 239 router violations after its first round (147 minutes; a second round did not improve on it), and the sign-off run on that database, in a clone of commit 7334ed8, says SIGNOFF FAIL with 22 checks passing; routing, drc and lvs fail on the router's markers in two places, and record fails because the run was not recorded. B8 improves on B6 in setup (-1.357 against -2.432 ns at ss in func_high), recovery and scan-shift hold (passing but for one 11 ps hold miss at ff), antennas (210 against 696 nets) and slew (243 against 1,173 pins), and is worse in the scan clock's port-register arrival (1.443 against 1.289 ns). B6 remains the best database that is routed clean. The table gives B8's sign-off figures where B8 measured them and names B6's beside them.
 
 Since run B5: the flag groups stand beside their pins (the flag paths into the occupancy registers are out of the worst list), the SRAM field's clock taps follow the register columns (no clock pin over 150 ps at tt), slew and capacitance are repaired on the final global routes, and the diodes go in on the first global routes only, since a round on the final routes failed in three forms. Records: runs/backend_sixth_pass.rst (B6), runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4).
 
@@ -27,34 +27,34 @@ Since run B5: the flag groups stand beside their pins (the flag paths into the o
 | rate switch under load (requirement 8) | no word lost, duplicated or reordered | passes on the RTL and on B6's synthesized and final netlists (bench `rate_switch`) | sign-off `bench`, `gatesim`, B6 |
 | coverage of the RTL | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 7 in the whole draw (the lost reset of channel 1's `occupancy_from_skid`, equivalent at the ports, runs/bench_mutant_7.rst) and 98 in control (stray bank writes ahead of the write pointer, which no port shows and which the bench may not watch inside the design, runs/bench_mutant_98.rst) | sign-off `mutants`, B6 |
-| four-state reset simulation | no control output unknown after reset | passes on B6's final netlist (400 checks of every control output) | `make fourstate`, B6 |
+| four-state reset simulation | no control output unknown after reset | passes on B6's and B8's final netlists (400 checks of every control output) | `make fourstate`, B6, B8 |
 | starting utilization | 46% | 46.2% at the floorplan; 49.3% routed (sign-off figure) | `make check-floorplan`, B6 |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
-| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on B6's final netlist | `make check-scan`, B6 |
+| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on B6's and B8's final netlists | `make check-scan`, B6, B8 |
 | global route | no overflow | 0 overflow | B6 flow log |
-| detailed route | no violation | 0 router violations (87 minutes, 12 threads) | B6 flow log |
+| detailed route | no violation | B8: 239 router violations after the ECO route's first round, in the north band's centre and in channel 0's crossbar; B6: 0 (87 minutes, 12 threads) | B8 and B6 flow logs |
 | setup slack, func_high, ss, flow estimates | 0 | -0.039 ns after the tree; -1.201 ns on the final global routes after their slew repair (B5: -1.778 ns) | B6 flow logs |
-| core_clk skew / insertion | 0.6 / 3.5 ns from the selection's input, every mode and corner | 0.353 / 2.901 ns at ss in func_high (2.906 ns in func_low), 3.123 ns insertion in scan shift; tt 0.261 / 1.698, ff 0.213 / 1.204 (B4: 0.531 / 2.876 at ss) | `make check-clocks CLOCK_STAGE=6_final`, B6 |
-| link_clk skew / insertion | 0.6 / 3.0 ns | 0.498 / 2.766 ns at ss; tt 0.290 / 1.565, ff 0.207 / 1.086 (B4: 0.407 / 2.697) | same |
-| Gray bus skew | 2 ns | 1.114 ns at ss in func_high, 1.063 ns in func_low, 1.230 ns in scan shift | same |
-| antennas | clean | 696 nets after detailed routing (B4: 491) | sign-off `antenna`, B6 |
-| routed setup, all modes, ss to ff, extracted, 5% OCV | 0 | -2.432 ns (func_high, ss; one flag net into its input register, 262 endpoints); -0.022 ns at tt (1 endpoint); -1.234 ns in func_low at ss (capture_valid into committed); B4: -6.564 ns | sign-off `slack`, B6 |
-| routed hold and recovery | 0 | hold passes in func_high and func_low; scan shift hold -0.158 ns (ss), -0.248 ns (tt), -0.218 ns (ff) at scan_in[0]; recovery -1.693 ns in scan shift at ss (rst_n into the banks' resets; B4 -3.849 ns) | sign-off `slack`, B6 |
-| minimum pulse width on core_clk (requirement 8) | 0 in every mode | met in every mode and corner: at least 4.151 ns at ss in func_high and func_low, 4.579 ns in scan shift (B3: +3.82 ns) | sign-off `slack`, `pulse_width` items, B6 |
-| clock arrival at port registers; clock-pin slew | within 0.5 ns of the mean (more in the slow modes); 150 ps at tt | 35 of 36 items pass: clock-pin slew at tt now passes everywhere (B4: 31 pins over 150 ps); port-register arrival passes in the functional modes and misses in scan shift at ss, 1.289 ns from the mean against 1.2 ns (65 of 135 port registers) | sign-off `clocks`, B6 |
-| slew and capacitance | Liberty's and the SDC's limits | 1,173 pins over 1 ns slew at ss (B4 2,850), worst 6.707 ns on one flag net; 9 pins over capacitance, SRAM read data pins up to 146.6 fF | sign-off `electrical`, B6 |
+| core_clk skew / insertion | 0.6 / 3.5 ns from the selection's input, every mode and corner | 0.381 / 2.955 ns at ss in func_high (2.959 ns in func_low), 3.216 ns insertion in scan shift; tt 0.249 / 1.674, ff 0.165 / 1.125 (B6: 0.353 / 2.901 at ss) | `make check-clocks CLOCK_STAGE=6_final`, B8 |
+| link_clk skew / insertion | 0.6 / 3.0 ns | 0.422 / 2.808 ns at ss; tt 0.227 / 1.544, ff 0.144 / 1.027 (B6: 0.498 / 2.766) | same |
+| Gray bus skew | 2 ns | 1.284 ns at ss in func_high, 1.288 ns in func_low, 1.292 ns in scan shift (B6: 1.114, 1.063, 1.230 ns) | same |
+| antennas | clean | 210 nets (B6: 696, B4: 491) | sign-off `antenna`, B8 |
+| routed setup, all modes, ss to ff, extracted, 5% OCV | 0 | -1.357 ns (func_high, ss; input_occupancy[0] into the crossbar select[90], 199 endpoints, TNS -67.06 ns); -0.421 ns in func_low at ss (capture_valid[3] into committed[9], 6 endpoints); tt passes; B6: -2.432 ns, func_low -1.234 ns, tt -0.022 ns | sign-off `slack`, B8 |
+| routed hold and recovery | 0 | recovery passes in every mode (scan shift +2.181 ns at ss; B6 -1.693 ns); hold passes but for one endpoint in scan shift at ff, csi_pull into u_merger.pull_reg, -0.011 ns (B6: scan_in[0] at -0.248 ns, tt) | sign-off `slack`, B8 |
+| minimum pulse width on core_clk (requirement 8) | 0 in every mode | met in every mode and corner: at least 4.112 ns at ss in func_high, 4.153 ns in func_low, 4.645 ns in scan shift (B6: 4.151 ns) | sign-off `slack`, `pulse_width` items, B8 |
+| clock arrival at port registers; clock-pin slew | within 0.5 ns of the mean (more in the slow modes); 150 ps at tt | 35 of 36 items pass: clock-pin slew at tt passes everywhere (worst 140.35 ps); port-register arrival passes in the functional modes and misses in scan shift at ss, 1.443 ns from the mean against 1.2 ns (65 of 135 port registers; B6 1.289 ns) | sign-off `clocks`, B8 |
+| slew and capacitance | Liberty's and the SDC's limits | 243 pins over 1 ns slew at ss, 10 at tt, 4 at ff, worst 2.745 ns behind the core reset's inverter; 5 pins over capacitance at ss, worst the reset multiplexer at 235.2 fF (B6: 1,173 slew pins, worst 6.707 ns; 9 capacitance pins) | sign-off `electrical`, B8 |
 | equivalence, RTL match, structure, crossings | pass | pass (scan_en and test_mode held at 0) | sign-off, B6 |
-| DRC, LVS | clean | DRC clean (0 markers; the npc.2 row of the run's commit failed only as a stale pending row and is now removed); LVS passes (SRAMs as black boxes) | sign-off `drc`, `lvs`, B6 |
-| routing, grid, placement, macros, parasitics, corners | clean | pass | sign-off, B6 |
+| DRC, LVS | clean | B8: DRC 46 m1.2, 18 m2.2, one m2.7 and one m4.2 markers, 28 LVS shorts, all at the router's markers; B6: DRC clean, LVS passes (SRAMs as black boxes) | sign-off `drc`, `lvs`, B8 and B6 |
+| routing, grid, placement, macros, parasitics, corners | clean | B8: routing fails on the router's markers, the rest pass; B6: all pass | sign-off, B8 and B6 |
 | power on the workload, tt | reported | 174.4 mW, of which 72.5 mW in the SRAMs (estimate) | sign-off `power`, B6 |
 | static IR drop | 2% per rail | 0.065%, 1.17 mV (estimate) | sign-off `ir`, B6 |
 | outline (goal) | at most 6,366,744 um2 | 6,366,743.7 um2 | sign-off `goals` |
 | hand-off views | every view, checked | 20 views; LEF check passes (1,431 signal pins, GDS compared); models load at every mode and corner, pin margins in doc/handoff.rst | `make handoff`, B6 |
-| whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass (B4: 23); open: antenna, slack, clocks (scan-shift port arrival only), electrical; drc failed on the stale npc.2 pending row alone; gatesim, lvs, routing, power, ir, equiv, crossings, mutants and the rest pass | `make signoff`, B6 |
+| whole sign-off run | SIGNOFF PASS | B8: SIGNOFF FAIL, 22 checks pass; failed: routing, drc, lvs, record; open: antenna, slack, clocks, electrical. B6: SIGNOFF FAIL, 24 checks pass | `make signoff` in a clone, B8 (runs/backend_eighth_pass.rst); B6 |
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, worst first: setup at ss in func_high (one flag whose input register stands far from its pin, driven through one buf_16 over 851 fF; the occupancy registers' output paths into the crossbar selects, -1.235 ns, the side that lost when the registers moved beside their pins); capture_valid into committed in func_low (-1.234 ns); recovery of the reset tree in scan shift (-1.693 ns; on B4's placement the core reset net ran through twelve buf_16 in series, which want a balanced tree; not yet read on B6); scan shift hold at scan_in[0] (0.25 ns); the 696 antenna nets (no diode round after detailed routing, each a whole detailed route; a round on the final global routes failed three ways); slew and capacitance misses left after the repair on the final routes (the flag net above, and the SRAM read data pins, which the repair left); the port-register clock arrival in scan shift (1.289 against 1.2 ns); the ECO stage's route (a route of the changed nets alone stopped on DRT-1231 in its fifth iteration, so every net is routed again, which costs a whole detailed route); mutant 98, which no test at the ports has killed (the bench may not reach inside the design). The make signoff run was resumed twice in its clone after global-route fixes; its stages to the tree were built from the empty build folder on commit ce7cb4b and kept, since their inputs did not change (runs/backend_sixth_pass.rst).
+Open items, worst first: the ECO's route (239 router violations after its first round, which routing, DRC and LVS report; the knots lie where the ECO's repeater chains on the scan outputs end beside channel 0's FIFO reader, and in channel 0's crossbar, where the setup repair upsized a cluster of cells; the router kept one core busy from its fourth iteration); setup at ss on the crossbar selects (-1.357 ns after three attempts: flag groups beside their pins in B5, registers beside their pins in B6, sizing in the ECO in B8); capture_valid into committed in func_low (-0.421 ns); the 210 antenna nets; slew and capacitance on the core reset after the ECO moved its multiplexer and inverter; the scan clock's port-register arrival (1.443 ns, worse than B6's 1.289 ns after the ECO's delay cell); one hold endpoint at csi_pull in scan shift at ff (11 ps); mutants 7 and 98, which no test at the ports tells apart. The figures without a run name come from B6, the release, whose make signoff run was resumed twice in its clone after global-route fixes (runs/backend_sixth_pass.rst).
 
 ## Using the repository
 
@@ -77,7 +77,7 @@ Other targets:
 | `make scan` / `cts` / `global-route` / `route` / `eco` / `finish` / `gds` | the back end to `6_final.odb` and `6_final.gds` |
 | `make check-clocks` / `check-scan` / `check-floorplan` | clock skew and insertion at every corner, Gray-bus skew; scan chains and shift simulation; floorplan and scan targets |
 | `make handoff` | the hand-off views: GDS, LEF with pin antenna data, Liberty per mode and corner, netlists, DEF, SPEF per corner, SDC per mode, and their checks (`make check-handoff`; `doc/handoff.rst`) |
-| `make eco` | the ECO stage on the routed database: repairs, repeaters and the reset and scan-clock edits per corner and mode on the routed stage's extraction, diodes, and a detailed route of every signal net; `finish` reads its result |
+| `make eco` | the ECO stage on the routed database: repairs, repeaters and the reset and scan-clock edits per corner and mode on the routed stage's extraction, diodes, and a detailed route of the changed nets in rounds; `finish` reads its result |
 | `make signoff` | outside CI: rebuild to GDS, hand-off views, the whole `signoff run` and the project's own checks, with a summary |
 | `make image` / `layout-image` | the placement picture, the routed layout picture |
 
