@@ -108,7 +108,7 @@ Sign-off on the first round's database
 The first round's database was put in place of the route's output in a
 clone of commit 7334ed8 (flow files as in 181ee60) and taken through
 ``make signoff`` there without ``--record`` (finish 26 s, GDS, hand-off 227
-s, ``signoff run`` 3,043 s on 10 jobs)::
+s, ``signoff run`` 3,055 s on 10 jobs, the project's checks 948 s)::
 
    SIGNOFF FAIL frostfish_evr (not signed off): 22 passed; failed: routing,
    drc, lvs, record; open: antenna, slack, clocks, electrical
@@ -165,8 +165,11 @@ test multiplexer moved the mean 0.93 ns later and the early registers only
 because runs/signoff.csv holds B6's figures, and the run was not recorded
 since its database is not routed clean.
 
-The project's own checks on this database: ``make check-scan`` passes (16
-chains); the check-clocks, fourstate and floorplan results are below.
+The project's own checks pass on this database: ``check-scan`` (16 chains),
+``fourstate`` (400 checks), ``check-clocks`` at every mode and corner
+(core_clk 0.381 / 2.955 ns at ss in func_high, 3.216 ns insertion in scan
+shift; link_clk 0.422 / 2.808 ns; Gray bus 1.292 ns at most) and
+``check-floorplan``.
 
 What B8 leaves open
 -------------------
