@@ -77,18 +77,21 @@ the first. Its last markers lie in two places:
      - what stands there
    * - x 1,600 to 1,700, y 1,500 to 1,600
      - 116
-     - the north band's centre beside channel 0's FIFO reader, where the
-       ECO's repeater chains on the scan outputs (7 or 8 buf_8 each on
-       scan_out[7], [10], [11], [14], [15] and others) end at their pins
+     - channel 0's FIFO reader in the north band: 50 of the 827 cells in
+       x 1,550 to 1,700, y 1,480 to 1,560 were added or changed by the
+       ECO's repairs, 13 of them its repeaters (among them buffers at bank
+       3's read data pins) and diodes
    * - x 1,100 to 1,200, y 200 to 300
      - 97
-     - channel 0's crossbar and encoder, where the setup repair resized up
-       to 24 cells in 50 x 50 um
+     - channel 0's crossbar and encoder: 90 of the 1,072 cells in x 1,100
+       to 1,250, y 200 to 300 were resized by the setup repair, up to 24 in
+       50 x 50 um
 
 By type they are 121 met1 shorts, 54 met1 spacing, 42 met2 shorts, 21 met2
 spacing and one met4 spacing. The nets with most markers are
-``u_channel0.u_fifo.u_reader.released_pointer[9]`` (24) and the scan_out[15]
-repeater chain's first net (22).
+``u_channel0.u_fifo.u_reader.released_pointer[9]`` (24) and the net from the
+last flop of scan chain 15, which stands in the reader's area, to the first
+repeater of its chain towards the scan_out[15] pin on the west edge (22).
 
 A second round started from the first round's wires. The router counted
 478 violations after its first iteration, 460 from its fourth to its twelfth
@@ -174,11 +177,10 @@ shift; link_clk 0.422 / 2.808 ns; Gray bus 1.292 ns at most) and
 What B8 leaves open
 -------------------
 
-* The ECO's route. Its two knots come from the ECO's own edits: repeater
-  chains that all end at the scan output pins, and a cluster of upsized
-  cells in channel 0's crossbar. A next form spreads the scan outputs'
-  repeaters (or drives those nets from the last flops with fewer, larger
-  buffers), keeps the upsized cells' neighbours free to move, and writes the
+* The ECO's route. Its two knots are clusters of cells that the repairs
+  changed in place, with their neighbours locked, in channel 0's reader and
+  in channel 0's crossbar. A next form lets the upsized cells'
+  neighbours move, or limits the sizing in a crowded area, and writes the
   router's markers at each iteration to find such knots early.
 * Setup at ss on the crossbar selects (-1.357 ns) after three attempts, the
   func_low crossing into committed (-0.421 ns), the antenna nets (210), the
