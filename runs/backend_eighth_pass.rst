@@ -78,14 +78,14 @@ the first. Its last markers lie in two places:
    * - x 1,600 to 1,700, y 1,500 to 1,600
      - 116
      - channel 0's FIFO reader in the north band: 50 of the 827 cells in
-       x 1,550 to 1,700, y 1,480 to 1,560 were added or changed by the
-       ECO's repairs, 13 of them its repeaters (among them buffers at bank
-       3's read data pins) and diodes
+       x 1,550 to 1,700, y 1,480 to 1,560 were changed by the ECO, 33 of
+       them resized and 14 new (repeaters, among them buffers at bank 3's
+       read data pins, and diodes)
    * - x 1,100 to 1,200, y 200 to 300
      - 97
      - channel 0's crossbar and encoder: 90 of the 1,072 cells in x 1,100
-       to 1,250, y 200 to 300 were resized by the setup repair, up to 24 in
-       50 x 50 um
+       to 1,250, y 200 to 300 were changed by the ECO, 67 of them resized
+       and 4 new, up to 24 in 50 x 50 um
 
 By type they are 121 met1 shorts, 54 met1 spacing, 42 met2 shorts, 21 met2
 spacing and one met4 spacing. The nets with most markers are
