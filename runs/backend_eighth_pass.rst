@@ -64,8 +64,9 @@ B8.
      -
      -
 
-The first round took 147 minutes. From the fourth iteration on the router
-used about one core of fourteen: the ninth iteration took 19 min 51 s of
+The first round took 147 minutes. The router kept about nine cores of
+fourteen busy in its first four iterations, two or three in the next three
+and about one from the ninth on: the ninth iteration took 19 min 51 s of
 wall time for 20 min 53 s of CPU time, against 7 min 5 s for 65 minutes in
 the first. Its last markers lie in two places:
 
@@ -100,9 +101,9 @@ again loses more than it gains, since the router's costs start again from
 their first values.
 
 A variant without the diodes (not committed) took 27,305 violations after
-its first iteration against 49,041, but followed the same tail, one core
-busy and the same two areas holding most markers (2,400 and 1,100 of 4,227
-after its third iteration). It was stopped in its eighth iteration to
+its first iteration against 49,041, but slowed down the same way, two or
+three cores busy in its fifth to seventh iterations, with the same two areas
+holding most markers (2,400 and 1,100 of 4,227 after its third iteration). It was stopped in its eighth iteration to
 free the cores for the sign-off run below.
 
 Sign-off on the first round's database

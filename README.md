@@ -54,7 +54,7 @@ Since run B5: the flag groups stand beside their pins (the flag paths into the o
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, worst first: the ECO's route (239 router violations after its first round, which routing, DRC and LVS report; the knots are two clusters of cells that the ECO's repairs changed with their neighbours locked, in channel 0's FIFO reader and in channel 0's crossbar; the router kept one core busy from its fourth iteration); setup at ss on the crossbar selects (-1.357 ns after three attempts: flag groups beside their pins in B5, registers beside their pins in B6, sizing in the ECO in B8); capture_valid into committed in func_low (-0.421 ns); the 210 antenna nets; slew and capacitance on the core reset after the ECO moved its multiplexer and inverter; the scan clock's port-register arrival (1.443 ns, worse than B6's 1.289 ns after the ECO's delay cell); one hold endpoint at csi_pull in scan shift at ff (11 ps); mutants 7 and 98, which no test at the ports tells apart. The figures without a run name come from B6, the release, whose make signoff run was resumed twice in its clone after global-route fixes (runs/backend_sixth_pass.rst).
+Open items, worst first: the ECO's route (239 router violations after its first round, which routing, DRC and LVS report; the knots are two clusters of cells that the ECO's repairs changed with their neighbours locked, in channel 0's FIFO reader and in channel 0's crossbar; the router kept about one core busy from its ninth iteration); setup at ss on the crossbar selects (-1.357 ns after three attempts: flag groups beside their pins in B5, registers beside their pins in B6, sizing in the ECO in B8); capture_valid into committed in func_low (-0.421 ns); the 210 antenna nets; slew and capacitance on the core reset after the ECO moved its multiplexer and inverter; the scan clock's port-register arrival (1.443 ns, worse than B6's 1.289 ns after the ECO's delay cell); one hold endpoint at csi_pull in scan shift at ff (11 ps); mutants 7 and 98, which no test at the ports tells apart. The figures without a run name come from B6, the release, whose make signoff run was resumed twice in its clone after global-route fixes (runs/backend_sixth_pass.rst).
 
 ## Using the repository
 
