@@ -48,12 +48,18 @@ export DROUTE_END_ITER ?= 64
 export ECO_REPEATER_SPACING ?= 400
 # Repeaters of the core reset fed by one branch driver in the ECO
 export RESET_BRANCH_LOADS ?= 6
+# Farthest move, in um, of a cell fitted into a row by the ECO (three times
+# this in a second try)
+export ECO_ROOM_DISPLACEMENT ?= 10
 # Delay ahead of the ring test multiplexer's scan clock input
 export RING_SCAN_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s50_1
 # The ECO's route takes the wires off the nets of every cell in a changed
 # cell's row within this many um of it (0: the cells that abut it), and starts again at most this many times when it stops
 # on a pin without access point
 export ECO_ROUTE_HALO ?= 0
+# Nets that the ECO's route takes the wires off: changed (the changed cells'
+# and their neighbours' nets) or all
+export ECO_ROUTE_SCOPE ?= changed
 export ECO_ROUTE_ATTEMPTS ?= 4
 # Rounds of the ECO's detailed route, and the router's iterations in each
 export ECO_ROUTE_ROUNDS ?= 5
@@ -69,8 +75,8 @@ $(call stamp,scan,$(STAGE_VARS_SCAN),$(BUILD)/place.stamp flow/setup.tcl flow/sc
 $(call stamp,cts,$(STAGE_VARS_CTS),$(BUILD)/scan.stamp $(BACKEND_SETUP) flow/cts.tcl flow/clock_trunk.tcl flow/cts_repair.tcl flow/cts_hold.tcl)
 $(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTION) $(GRT_ANTENNA_MARGIN) $(TRUNK_GUIDE_GCELLS),$(BUILD)/cts.stamp $(BACKEND_SETUP) flow/global_route.tcl flow/trunk_guides.tcl)
 $(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
-$(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl)
-$(call stamp,eco_route,$(ECO_ROUTE_HALO) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_route.tcl)
+$(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl)
+$(call stamp,eco_route,$(ECO_ROOM_DISPLACEMENT) $(ECO_ROUTE_SCOPE) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_route.tcl)
 $(call stamp,finish,,$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)

@@ -73,6 +73,16 @@ if {$pass eq "shift"} {
   $root_driver setLocation [expr {[lindex $middle 0] + 20000}] [lindex $middle 1]
   lappend moved [$multiplexer getName] [$root_driver getName]
 
+  # The multiplexer's other loads follow it, or its output runs back to them
+  # (run B8: a buffer 1 mm north at 2.7 ns slew, the multiplexer at 235 fF).
+  set offset 0
+  foreach term [[[$multiplexer findITerm Y] getNet] getITerms] {
+    set load [$term getInst]
+    if {![$term isInputSignal] || $load eq $root_driver} continue
+    $load setLocation [lindex $middle 0] [expr {[lindex $middle 1] - [incr offset 5440]}]
+    lappend moved [$load getName]
+  }
+
   set buffers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $buffers]
   set group_size $::env(RESET_BRANCH_LOADS)
   set trunks {}

@@ -121,6 +121,8 @@ proc take_wires_off {nets} {
   return $count
 }
 
+# ECO_ROUTE_SCOPE = all takes the wires off every net and routes the whole
+# block again on the new global routes.
 set changed_cells 0
 set nets {}
 foreach name [lsort -unique $changed] {
@@ -128,6 +130,15 @@ foreach name [lsort -unique $changed] {
   if {$inst eq "NULL"} continue
   incr changed_cells
   lappend nets {*}[add_cell_and_neighbours $inst]
+}
+if {$::env(ECO_ROUTE_SCOPE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $route_nets [$net getName]]} continue
+    dict set route_nets [$net getName] $net
+    lappend nets $net
+  }
+} elseif {$::env(ECO_ROUTE_SCOPE) ne "changed"} {
+  error "ECO_ROUTE_SCOPE is $::env(ECO_ROUTE_SCOPE), not changed or all"
 }
 set taken [take_wires_off $nets]
 puts "eco route: $changed_cells changed cells, [dict size $route_nets] nets to route, wires taken off $taken"
@@ -143,7 +154,7 @@ puts "eco route: $changed_cells changed cells, [dict size $route_nets] nets to r
 set attempts 0
 set violations -1
 for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS) && $violations != 0} {incr round} {
-  set route_options [list -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ROUND_ITERATIONS) -verbose 1]
+  set route_options [list -output_drc $reports/${output}_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ECO_ROUTE_ROUND_ITERATIONS) -verbose 1]
   while 1 {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_options} message]
