@@ -95,8 +95,9 @@ puts "soft blockages over [llength $channels] channels between SRAMs"
 # run B3 about 300 of them came to rest in the south band, pulled by the
 # crossings to the writers, 3.8 mm of clock wire from the link_clk pin. After
 # global placement, those registers and the logic that feeds them are
-# brought from the south band into the north band's lowest strip, each at its own x
-# and in its old vertical order, and legalized there. A placement fence was
+# brought from the south band into a strip of LINK_STRIP um at the foot of the
+# north band, each at its own x and in its old vertical order, and legalized
+# there. A placement fence was
 # tried first, and global placement diverged on it (GPL-0305), having
 # counted the fixed cells outside the fence as inside it.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -140,7 +141,7 @@ while {[llength $pending]} {
 set field_top [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
 set field_bottom [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]]
 set band_bottom [expr {$field_top + round(($::env(MACRO_HALO) + 5) * $dbu)}]
-set strip [expr {round(40 * $dbu)}]
+set strip [expr {round($::env(LINK_STRIP) * $dbu)}]
 puts "link domain: [llength $link_registers] registers and [expr {[dict size $members] - [llength $link_registers]}] cells of their logic"
 
 # GLOBAL PLACEMENT
@@ -151,13 +152,25 @@ puts "link domain: [llength $link_registers] registers and [expr {[dict size $me
 set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
 global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) -skip_io
 
-set core_bottom [[$block getCoreArea] yMin]
-set lifted 0
+# The cells of each 50 um column are spread evenly over the strip's height
+# in their old order, since in the south band they crowd at the writers.
+set column_width [expr {round(50 * $dbu)}]
+set columns {}
 dict for {name inst} $members {
   lassign [$inst getLocation] x y
   if {$y >= $field_bottom} continue
-  $inst setLocation $x [expr {$band_bottom + ($y - $core_bottom) * $strip / ($field_bottom - $core_bottom)}]
-  incr lifted
+  dict lappend columns [expr {$x / $column_width}] [list $y $inst]
+}
+set lifted 0
+dict for {column cells} $columns {
+  set count [llength $cells]
+  set rank 0
+  foreach cell [lsort -integer -index 0 $cells] {
+    set inst [lindex $cell 1]
+    $inst setLocation [lindex [$inst getLocation] 0] [expr {$band_bottom + ($rank * $strip) / $count}]
+    incr rank
+    incr lifted
+  }
 }
 puts "link domain: $lifted cells lifted into the north band"
 detailed_placement

@@ -37,5 +37,10 @@ export PLACE_ROUTABILITY ?= 0
 # Height above the flag port buffers at which each group-occupancy register
 # and its OR cone are put before legalization, in um
 export FLAG_GROUP_RISE ?= 10
+# Height of the strip at the foot of the north band into which the link
+# domain's cells are lifted from the south band, in um. At 40 the strip above
+# channel 0's upper banks was filled to 75% and more, and the ECO's route
+# knotted there (runs B8 and B9).
+export LINK_STRIP ?= 160
 export MAX_SCAN_CHAIN ?= 1000
 export SETUP_MARGIN_NS ?= 0.0
