@@ -51,7 +51,14 @@ if {$pass eq "shift"} {
   set root [$block findNet core_rst_n_sync]
   if {$root eq "NULL"} { error "core_rst_n_sync not found" }
   set root_driver [driver $root]
+  # Buffers that the repair put between the multiplexer and the inverter go
+  # with them.
   set multiplexer [driver [[$root_driver findITerm A] getNet]]
+  set feeders {}
+  while {[regexp {__(buf|clkbuf)_\d+$} [[$multiplexer getMaster] getName]]} {
+    lappend feeders $multiplexer
+    set multiplexer [driver [[$multiplexer findITerm A] getNet]]
+  }
 
   set buffers {}
   set frontier [list $root]
@@ -72,13 +79,22 @@ if {$pass eq "shift"} {
   $multiplexer setLocation {*}$middle
   $root_driver setLocation [expr {[lindex $middle 0] + 20000}] [lindex $middle 1]
   lappend moved [$multiplexer getName] [$root_driver getName]
+  set step 0
+  foreach feeder [lreverse $feeders] {
+    $feeder setLocation [expr {[lindex $middle 0] + [incr step 5000]}] [lindex $middle 1]
+    lappend moved [$feeder getName]
+  }
+  puts "reset tree: multiplexer [$multiplexer getName], [llength $feeders] buffers to the inverter"
 
   # The multiplexer's other loads follow it, or its output runs back to them
   # (run B8: a buffer 1 mm north at 2.7 ns slew, the multiplexer at 235 fF).
   set offset 0
-  foreach term [[[$multiplexer findITerm Y] getNet] getITerms] {
+  foreach term [$multiplexer getITerms] {
+    if {[$term isOutputSignal]} { set multiplexer_net [$term getNet] }
+  }
+  foreach term [$multiplexer_net getITerms] {
     set load [$term getInst]
-    if {![$term isInputSignal] || $load eq $root_driver} continue
+    if {![$term isInputSignal] || $load eq $root_driver || $load in $feeders} continue
     $load setLocation [lindex $middle 0] [expr {[lindex $middle 1] - [incr offset 5440]}]
     lappend moved [$load getName]
   }
@@ -263,6 +279,38 @@ if {$pass eq "setup"} {
   repeat_long_nets
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
+
+# HOLD BUFFERS BESIDE THEIR LOADS
+# The hold repair leaves its buffers beside the driver, so that the last one
+# drives the whole wire to the load (run B9: a buf_1 over 520 um to a skid
+# flag's SCD pin in scan shift, 2.2 ns slew at ss). Each new hold buffer goes
+# beside the load at the end of its chain, and the driver, sized for the
+# long wire, keeps it.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} { dict set hold_buffers [$inst getName] $inst }
+}
+proc load_cells {inst} {
+  set cells {}
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      if {![$load isOutputSignal]} { lappend cells [$load getInst] }
+    }
+  }
+  return $cells
+}
+dict for {name inst} $hold_buffers {
+  set loads [load_cells $inst]
+  while {[llength $loads] == 1 && [dict exists $hold_buffers [[lindex $loads 0] getName]]} {
+    set loads [load_cells [lindex $loads 0]]
+  }
+  if {![llength $loads]} { error "hold buffer $name drives nothing" }
+  lassign [centre $loads] x y
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+}
+puts "eco $pass: [dict size $hold_buffers] hold buffers moved beside their loads"
 
 foreach entry $clock_cells {
   lassign $entry inst master
