@@ -64,6 +64,8 @@ export ECO_ROUTE_ATTEMPTS ?= 4
 # Rounds of the ECO's detailed route, and the router's iterations in each
 export ECO_ROUTE_ROUNDS ?= 5
 export ECO_ROUTE_ROUND_ITERATIONS ?= 16
+# Rounds of diodes and a route of their nets after the ECO's route
+export ECO_ANTENNA_ROUNDS ?= 2
 # A trunk guide on met1 or met2 longer than this many gcells goes to met3 or met4
 export TRUNK_GUIDE_GCELLS ?= 4
 
@@ -77,7 +79,8 @@ $(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTIO
 $(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
 $(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl)
 $(call stamp,eco_route,$(ECO_ROOM_DISPLACEMENT) $(ECO_ROUTE_SCOPE) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_route.tcl)
-$(call stamp,finish,,$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
+$(call stamp,eco_antenna,$(ECO_ANTENNA_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_antenna.tcl)
+$(call stamp,finish,,$(BUILD)/eco_antenna.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
 
@@ -125,7 +128,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/5_1_grt.odb
 # beside the gate pins that break the antenna rule and a detailed route of
 # the changed nets and their neighbours' nets (flow/eco_route.tcl).
 ECO_SESSION := ECO_EXTRACTED=5_route $(OPENROAD) flow/eco.tcl
-eco: $(BUILD)/5_6_eco.odb
+eco: $(BUILD)/5_7_eco_antenna.odb
 
 # The routed stage's extraction, one corner a session
 $(BUILD)/5_route_%.spef: $(BUILD)/eco.stamp $(BUILD)/5_route.odb
@@ -146,9 +149,12 @@ $(BUILD)/5_5_eco_shift_hold.odb: $(BUILD)/eco.stamp $(BUILD)/5_4_eco_shift.odb
 $(BUILD)/5_6_eco.odb: $(BUILD)/eco_route.stamp $(BUILD)/5_5_eco_shift_hold.odb
 	$(call run_stage,5_6_eco,ECO_PASS=route ECO_STAGES="5_5_eco_shift_hold 5_6_eco" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
 
+$(BUILD)/5_7_eco_antenna.odb: $(BUILD)/eco_antenna.stamp $(BUILD)/5_6_eco.odb
+	$(call run_stage,5_7_eco_antenna,ECO_PASS=antenna ECO_STAGES="5_6_eco 5_7_eco_antenna" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_antenna.tcl)
+
 # FINISH
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_6_eco.odb
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_7_eco_antenna.odb
 	$(call run_stage,6_final,$(BACKEND_OPENROAD) flow/finish.tcl)
 
 gds: $(BUILD)/6_final.gds
