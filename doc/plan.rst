@@ -236,8 +236,17 @@ each corner:
   routed wires;
 * a detailed route (``flow/eco_route.tcl``) of every net that a new, resized
   or moved cell touches and of the nets of the cells that abut it in its
-  row, around the other wires, with every other cell locked in place, in
-  rounds of 16 router iterations, each round's database kept.
+  row, around the other wires, with every other cell locked in place;
+* an antenna pass (``flow/eco_antenna.tcl``): a diode beside each gate pin
+  that the new route made break the rule, and a route of the diodes' nets
+  and their neighbours' nets, at most twice.
+
+Each new hold buffer is moved beside the load at the end of its chain, so
+that the driver, sized for the long wire, keeps it. Each new or resized cell
+is fitted into its own row, or a near one, by shifting the unlocked cells of
+a free stretch of row at most 10 um (30 um in a second try), and the shifted
+cells' nets are routed again. Only cells that find no such room are left to
+the detailed placer.
 
 The extraction runs in a session of its own, since the extractor rewrites
 the wires that it reads and the router then refuses some of them.
@@ -274,7 +283,10 @@ its read ports the north band.
 * The north band holds the readers, the merger and the ``csi_*`` registers
   beside their pins. Global placement pulls part of this logic towards the
   writers it crosses to, so after it the link_clk registers and their logic
-  in the south band are moved into the lowest strip of the north band.
+  in the south band are moved into a strip 160 um high at the foot of the
+  north band, each at its own x, spread evenly over the strip's height in
+  their old order. A strip of 40 um was filled to full density above
+  channel 0's upper banks, and the ECO's route knotted there.
 * Each SRAM signal input has a buffer just outside the halo, in line with its
   pin, so that no long wire ends on a macro pin.
 * The core_clk gates and the timestamp sit at the top of the south band at

@@ -8,7 +8,8 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 ``placement_timing.rst`` for P2 to P8, ``backend_first_pass.rst`` for B1,
 ``backend_second_pass.rst`` for X45, X50R and B2, ``backend_third_pass.rst``
 for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
-B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7, ``backend_eighth_pass.rst`` for B8.
+B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7, ``backend_eighth_pass.rst`` for B8,
+``backend_ninth_pass.rst`` for B9 and ``backend_tenth_pass.rst`` for B10.
 The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
 ``bench_mutant_98.rst``.
 
@@ -195,3 +196,12 @@ The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
      - 
      - 239 router violations; 66 DRC markers, 28 LVS shorts
      - 1,059 cells changed, 699 diodes
+   * - B9
+     - fa503fa, on B6's routed database (rebuilt at fa503fa on a new machine, with B6's figures at every stage)
+     - ECO edit passes with the changed cells fitted into their rows; two forms of its route stopped unfinished (changed nets: 1,649 violations after iteration 10; every net: 186 after iteration 23), no database
+     - -0.781 after the ECO's repairs, before its route (flow's view)
+     - -23.9
+     - scan shift ff +0.055 after the repairs, before the route
+     - 
+     - knots in the same two places as B8's
+     - 1,382 cells changed, 692 diodes
