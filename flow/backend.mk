@@ -58,12 +58,16 @@ export RING_SCAN_DELAY_CELL ?= sky130_fd_sc_hd__clkdlybuf4s50_1
 # on a pin without access point
 export ECO_ROUTE_HALO ?= 0
 # Nets that the ECO's route takes the wires off: changed (the changed cells'
-# and their neighbours' nets) or all
-export ECO_ROUTE_SCOPE ?= changed
+# and their neighbours' nets) or all. On run B10's database the route of
+# every net came to 4 violations after 38 iterations, and that of the
+# changed nets stayed at 224 from its thirteenth.
+export ECO_ROUTE_SCOPE ?= all
 export ECO_ROUTE_ATTEMPTS ?= 4
-# Rounds of the ECO's detailed route, and the router's iterations in each
-export ECO_ROUTE_ROUNDS ?= 5
-export ECO_ROUTE_ROUND_ITERATIONS ?= 16
+# Rounds of the ECO's detailed route, and the router's iterations in each.
+# A new round starts the router's costs again, which lost more than it
+# gained in run B8.
+export ECO_ROUTE_ROUNDS ?= 1
+export ECO_ROUTE_ROUND_ITERATIONS ?= 64
 # Rounds of diodes and a route of their nets after the ECO's route
 export ECO_ANTENNA_ROUNDS ?= 2
 # A trunk guide on met1 or met2 longer than this many gcells goes to met3 or met4

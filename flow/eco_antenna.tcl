@@ -6,7 +6,8 @@ source flow/backend_setup.tcl
 # the diodes of the routing pass). Each gate pin that still breaks it gets a
 # diode beside it, fitted into its row like any new cell, and only the
 # diodes' nets and the nets of the cells shifted or abutting them are routed
-# again, for at most ECO_ANTENNA_ROUNDS rounds.
+# again, for at most ECO_ANTENNA_ROUNDS rounds. The first round also routes
+# the nets on any markers that the ECO's route left.
 source flow/eco_cells.tcl
 
 proc antenna_victims {report} {
@@ -36,11 +37,33 @@ proc reroute_nets {inst with_clocks} {
   return $nets
 }
 
+# Nets on the markers that the ECO's route left, which the first round
+# routes again with the diodes' nets
+proc marker_nets {report} {
+  if {![file exists $report]} { error "no marker report $report" }
+  set handle [open $report]
+  set nets {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { set net [$::block findNet [string map {\\ {}} $name]] }
+      if {$net eq "NULL"} { error "marker report names net $name, not in the design" }
+      dict set nets [$net getName] $net
+    }
+  }
+  close $handle
+  return $nets
+}
+
 set diode_count 0
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set victims [antenna_victims $reports/${output}_antenna_$round.txt]
-  puts "eco antenna: round $round, [dict size $victims] gate pins break the rule"
-  if {[dict size $victims] == 0} break
+  set markers {}
+  if {$round == 1} { set markers [marker_nets $reports/${input}_drc.rpt] }
+  puts "eco antenna: round $round, [dict size $victims] gate pins break the rule, [dict size $markers] nets on router markers"
+  if {[dict size $victims] == 0 && [dict size $markers] == 0} break
 
   # DIODES
   global_route -start_incremental
@@ -77,7 +100,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
       if {[$box xMax] >= $x0 && [$box xMin] <= $x1} { lappend cells $inst }
     }
   }
-  set route_nets {}
+  set route_nets $markers
   foreach inst [lsort -unique $cells] {
     foreach net [reroute_nets $inst [expr {$inst in $diodes}]] { dict set route_nets [$net getName] $net }
   }
