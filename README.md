@@ -12,7 +12,9 @@ Routed layout of run B6, the release run, with fill, streamed to GDS (RTL of com
 
 The design is **not signed off**. RTL, bench, models, constraints, the whole flow to GDS and the hand-off views are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). **Release 1.0** is the build of commit 1a658e6, made by run B6: `make signoff NUM_THREADS=8` in a clean clone with an empty build folder (13,270 s from its last resumption: back end 7,656 s, hand-off 267 s, sign-off run 4,173 s, check-scan 153 s, fourstate 74 s, check-clocks 904 s, check-floorplan 43 s, all the project's own checks passing; 18,734 s from the clean start, with two global-route forms stopped and fixed on the way; runs/backend_sixth_pass.rst). Its whole `signoff run` says SIGNOFF FAIL: 24 checks pass; antenna, slack, clocks and electrical are open in `signoff/pending`, and drc failed only because the commit's pending list still held the npc.2 row, under which nothing fails (the row is now removed). `signoff run --release` on the same database says SIGNOFF FAIL: the same 24 checks pass, antenna, slack, clocks and electrical fail since the release bars allow nothing open, drc fails on the stale npc.2 row, and record fails because the figures recorded in that commit were run B3's (runs/signoff.csv now holds B6's). The figures below are B6's (flow of commit 1a658e6) unless they name another run; every miss stands in `signoff/pending` with its figure and cause.
 
-Since release 1.0 the routed database goes through an ECO stage in the chain to `finish` (`make eco`, `flow/eco.tcl`, `flow/eco_route.tcl`): slew, capacitance and setup repair at ss on the routed stage's extraction with the kit's own rules, repeaters on the nets that still break a limit, hold repair at ss and ff in func_high and scan shift, the core reset's repeaters fed in parallel with the reset multiplexer beside them, a clock delay ahead of the ring test multiplexer's scan input, diodes beside the gate pins that break the antenna rule, and a detailed route of the changed nets and their row neighbours' nets around the other wires, in rounds of 16 router iterations. Run B8 (flow of commit 181ee60 on B6's routed database, runs/backend_eighth_pass.rst) is the latest: its route left 239 router violations after its first round (147 minutes; a second round did not improve on it), and the sign-off run on that database, in a clone of commit 7334ed8, says SIGNOFF FAIL with 22 checks passing; routing, drc and lvs fail on the router's markers in two places, and record fails because the run was not recorded. B8 improves on B6 in setup (-1.357 against -2.432 ns at ss in func_high), recovery and scan-shift hold (passing but for one 11 ps hold miss at ff), antennas (210 against 696 nets) and slew (243 against 1,173 pins), and is worse in the scan clock's port-register arrival (1.443 against 1.289 ns). B6 remains the best database that is routed clean. The table gives B8's sign-off figures where B8 measured them and names B6's beside them.
+Since release 1.0 the routed database goes through an ECO stage in the chain to `finish` (`make eco`, `flow/eco.tcl`, `flow/eco_route.tcl`, `flow/eco_antenna.tcl`): slew, capacitance and setup repair at ss on the routed stage's extraction with the kit's own rules, repeaters on the nets that still break a limit, hold repair at ss and ff in func_high and scan shift with each new hold buffer beside its load, the core reset's repeaters fed in parallel with the reset multiplexer beside them, a clock delay ahead of the ring test multiplexer's scan input, each new or resized cell fitted into its row by shifting its unlocked neighbours, diodes beside the gate pins that break the antenna rule, a detailed route of every signal net in one round of up to 64 iterations, and an antenna pass that puts diodes on the nets the new route made break the rule and routes them again with the nets on any markers left. Run B8 (flow of commit 181ee60 on B6's routed database, runs/backend_eighth_pass.rst) is the latest with sign-off figures: its route left 239 router violations after its first round, and the sign-off run on that database, in a clone of commit 7334ed8, says SIGNOFF FAIL with 22 checks passing; routing, drc and lvs fail on the router's markers in two places, and record fails because the run was not recorded. B8 improves on B6 in setup (-1.357 against -2.432 ns at ss in func_high), recovery and scan-shift hold (passing but for one 11 ps hold miss at ff), antennas (210 against 696 nets) and slew (243 against 1,173 pins), and is worse in the scan clock's port-register arrival (1.443 against 1.289 ns). B6 remains the best database that is routed clean. The table gives B8's sign-off figures where B8 measured them and names B6's beside them.
+
+Runs B9 and B10 followed on a new build machine, where B6's stages were rebuilt with B6's figures at every stage. B9 (flow of commit fa503fa, runs/backend_ninth_pass.rst) fitted the changed cells into their rows, which cut the displacement of the north knot's cells from 21.8 to 4.1 um (median), and its routes knotted in B8's two places all the same. B10 (runs/backend_tenth_pass.rst) found the north knot's cause in the placement, where the link domain's cells lifted from the south band were packed into a 40 um strip at up to 104% cell density, and spread them over 160 um (commit d6ba8c3). Its routed stage was clean after 12 iterations (setup -1.129 ns on the final global routes against B6's -1.201 ns), the ECO's setup pass reached -0.499 ns in the flow's view (B9: -0.781 ns), and the north knot did not form. The ECO's route of every net (flow of commit 85ae756, now the default in commit 333039c) held 2 violations after iteration 47 (one met1 short at x 1,196, y 216), among the gates of drive 4 and 8 that the ECO's setup repair left in channel 0's encoder; the route of the changed nets alone stayed at 224 from iteration 13.
 
 Since run B5: the flag groups stand beside their pins (the flag paths into the occupancy registers are out of the worst list), the SRAM field's clock taps follow the register columns (no clock pin over 150 ps at tt), slew and capacitance are repaired on the final global routes, and the diodes go in on the first global routes only, since a round on the final routes failed in three forms. Records: runs/backend_sixth_pass.rst (B6), runs/backend_fifth_pass.rst (B5), runs/backend_fourth_pass.rst (B4).
 
@@ -32,7 +34,7 @@ Since run B5: the flag groups stand beside their pins (the flag paths into the o
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
 | scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on B6's and B8's final netlists | `make check-scan`, B6, B8 |
 | global route | no overflow | 0 overflow | B6 flow log |
-| detailed route | no violation | B8: 239 router violations after the ECO route's first round, in the north band's centre and in channel 0's crossbar; B6: 0 (87 minutes, 12 threads) | B8 and B6 flow logs |
+| detailed route | no violation | B10: 0 on the routed stage (12 iterations, 1,515 s on 12 threads), 2 after iteration 47 of the ECO's route of every net, in channel 0's encoder; B8: 239 router violations after the ECO route's first round, in the north band's centre and in channel 0's crossbar; B6: 0 (87 minutes, 12 threads) | B10, B8 and B6 flow logs |
 | setup slack, func_high, ss, flow estimates | 0 | -0.039 ns after the tree; -1.201 ns on the final global routes after their slew repair (B5: -1.778 ns) | B6 flow logs |
 | core_clk skew / insertion | 0.6 / 3.5 ns from the selection's input, every mode and corner | 0.381 / 2.955 ns at ss in func_high (2.959 ns in func_low), 3.216 ns insertion in scan shift; tt 0.249 / 1.674, ff 0.165 / 1.125 (B6: 0.353 / 2.901 at ss) | `make check-clocks CLOCK_STAGE=6_final`, B8 |
 | link_clk skew / insertion | 0.6 / 3.0 ns | 0.422 / 2.808 ns at ss; tt 0.227 / 1.544, ff 0.144 / 1.027 (B6: 0.498 / 2.766) | same |
@@ -54,7 +56,7 @@ Since run B5: the flag groups stand beside their pins (the flag paths into the o
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, worst first: the ECO's route (239 router violations after its first round, which routing, DRC and LVS report; the knots are two clusters of cells that the ECO's repairs changed with their neighbours locked, in channel 0's FIFO reader and in channel 0's crossbar; the router kept about one core busy from its ninth iteration); setup at ss on the crossbar selects (-1.357 ns after three attempts: flag groups beside their pins in B5, registers beside their pins in B6, sizing in the ECO in B8); capture_valid into committed in func_low (-0.421 ns); the 210 antenna nets; slew and capacitance on the core reset after the ECO moved its multiplexer and inverter; the scan clock's port-register arrival (1.443 ns, worse than B6's 1.289 ns after the ECO's delay cell); one hold endpoint at csi_pull in scan shift at ff (11 ps); mutants 7 and 98, which no test at the ports tells apart. The figures without a run name come from B6, the release, whose make signoff run was resumed twice in its clone after global-route fixes (runs/backend_sixth_pass.rst).
+Open items, worst first: the ECO's route (B10: 2 violations after iteration 47 of 64 in channel 0's encoder, where the ECO's setup repair resized 85 of 967 cells in 140 x 120 um, 33 of them to gates of drive 4 or 8; B8: 239 in two knots, the north one since removed at its cause in the placement); setup at ss on the crossbar selects (-1.357 ns after three attempts: flag groups beside their pins in B5, registers beside their pins in B6, sizing in the ECO in B8); capture_valid into committed in func_low (-0.421 ns); the 210 antenna nets, for which the ECO's antenna pass is new and not yet measured by sign-off; slew and capacitance on the core reset after the ECO moved its multiplexer and inverter, and on the scan-shift hold buffers that drove long wires (now moved beside their loads, not yet measured by sign-off); the scan clock's port-register arrival (1.443 ns, worse than B6's 1.289 ns after the ECO's delay cell); one hold endpoint at csi_pull in scan shift at ff (11 ps); mutants 7 and 98, which no test at the ports tells apart. The figures without a run name come from B6, the release, whose make signoff run was resumed twice in its clone after global-route fixes (runs/backend_sixth_pass.rst).
 
 ## Using the repository
 
@@ -77,7 +79,7 @@ Other targets:
 | `make scan` / `cts` / `global-route` / `route` / `eco` / `finish` / `gds` | the back end to `6_final.odb` and `6_final.gds` |
 | `make check-clocks` / `check-scan` / `check-floorplan` | clock skew and insertion at every corner, Gray-bus skew; scan chains and shift simulation; floorplan and scan targets |
 | `make handoff` | the hand-off views: GDS, LEF with pin antenna data, Liberty per mode and corner, netlists, DEF, SPEF per corner, SDC per mode, and their checks (`make check-handoff`; `doc/handoff.rst`) |
-| `make eco` | the ECO stage on the routed database: repairs, repeaters and the reset and scan-clock edits per corner and mode on the routed stage's extraction, diodes, and a detailed route of the changed nets in rounds; `finish` reads its result |
+| `make eco` | the ECO stage on the routed database: repairs, repeaters and the reset and scan-clock edits per corner and mode on the routed stage's extraction, diodes, a detailed route, and the antenna pass; `finish` reads its result |
 | `make signoff` | outside CI: rebuild to GDS, hand-off views, the whole `signoff run` and the project's own checks, with a summary |
 | `make image` / `layout-image` | the placement picture, the routed layout picture |
 
