@@ -68,8 +68,11 @@ export ECO_ROUTE_ATTEMPTS ?= 4
 # gained in run B8.
 export ECO_ROUTE_ROUNDS ?= 1
 export ECO_ROUTE_ROUND_ITERATIONS ?= 64
-# Rounds of diodes and a route of their nets after the ECO's route
-export ECO_ANTENNA_ROUNDS ?= 2
+# Rounds of diodes and a route of their nets after the ECO's route. In run
+# B10 the first round fitted 352 diodes and its route then stopped on a pin
+# without access point (DRT-1231, a capture_pointer register's RESET_B), so
+# none is made by default and the pass only reports the antenna nets.
+export ECO_ANTENNA_ROUNDS ?= 0
 # A trunk guide on met1 or met2 longer than this many gcells goes to met3 or met4
 export TRUNK_GUIDE_GCELLS ?= 4
 
