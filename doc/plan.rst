@@ -237,9 +237,11 @@ each corner:
 * a detailed route (``flow/eco_route.tcl``) of every net that a new, resized
   or moved cell touches and of the nets of the cells that abut it in its
   row, around the other wires, with every other cell locked in place;
-* an antenna pass (``flow/eco_antenna.tcl``): a diode beside each gate pin
-  that the new route made break the rule, and a route of the diodes' nets
-  and their neighbours' nets, at most twice.
+* an antenna pass (``flow/eco_antenna.tcl``) that reports the antenna nets.
+  Its rounds, each a diode beside every gate pin that the new route made
+  break the rule and a route of the diodes' nets, their neighbours' nets
+  and the nets on any router markers, are off by default, since the first
+  one stopped on a pin without access point in run B10.
 
 Each new hold buffer is moved beside the load at the end of its chain, so
 that the driver, sized for the long wire, keeps it. Each new or resized cell

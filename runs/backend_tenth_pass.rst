@@ -119,7 +119,7 @@ iterations on 7 threads each, from the same edit passes.
      - 227
      - 203
      - 9
-     - 4
+     - 4 (0 after iteration 48)
 
 The north knot did not form: after iteration 3 of the route of the changed
 nets, 3,029 of its 4,119 markers lay in channel 0's encoder and crossbar (x
@@ -131,23 +131,101 @@ repeaters of the crossbar's select nets; the ECO had resized 85 of the 967
 cells in 140 x 120 um there, 33 of them to drive 4 or 8. That route held
 224 from iteration 13 to 16 and was stopped. The route of every net went on
 falling: 4 violations (met1 shorts in the same cells) from iteration 35, 3
-from iteration 43 and 2 from iteration 46, one short between ``_04189_``
-and ``_04450_`` at x 1,196, y 216 that the router reports twice.
+from iteration 43, 2 from iteration 46 (one short between ``_04189_`` and
+``_04450_`` at x 1,196, y 216, reported twice) and none after iteration 48.
+The stage took 7,867 s; 308 nets then broke the antenna rule at 352 gate
+pins.
 
 A trial that kept logic gates above drive 2 out of the ECO's setup repair
 (not committed) gave -0.568 ns instead of -0.499 ns in the flow's view and
 the same knot in the route of the changed nets (2,563 violations after
 iteration 4, against 2,453), and was stopped.
 
+Antenna pass and sign-off
+-------------------------
+
+The antenna pass (commit 333039c) found 352 gate pins on 308 nets breaking
+the rule after the route and no router marker. Its first round fitted 352
+diodes with 385 shifts of neighbours, and its route of 1,282 nets then
+stopped before its first iteration::
+
+   [ERROR DRT-1231] Pin u_channel0.u_fifo.u_reader.capture_pointer\[28\]_reg/RESET_B does not have access point
+
+A second try took out the new diodes beside that cell before routing again,
+and found none there, so the cause is one of the shifted neighbours and
+was not found in the time left. The default is now no round (commit
+451e765), and the pass only reports the antenna nets.
+
+The sign-off ran in a clone of commit 258ecea with ``make signoff
+NUM_THREADS=8 ROUTE_THREADS=12 SIGNOFF_JOBS=12 ECO_ANTENNA_ROUNDS=0``, which
+builds what commit 451e765 builds by default (back end from the routed ECO
+database 33 s, hand-off 103 s, ``signoff run`` on 12 jobs about 25 minutes,
+the figures recorded in runs/signoff.csv)::
+
+   SIGNOFF FAIL frostfish_evr (not signed off): 22 passed; failed: routing,
+   lvs, clocks; open: antenna, slack, electrical
+
+Routing, LVS and clocks failed only because their pending rows had nothing
+left under them, and the rows are now removed. The clone stood outside the
+project's folder, so ``lock`` had nothing to compare there; it passes in CI.
+
+.. list-table:: Sign-off figures, B8 against B10
+   :header-rows: 1
+
+   * - item
+     - B8
+     - B10
+   * - routing, DRC, LVS
+     - 239 router markers; DRC 66 markers; 28 LVS shorts
+     - clean; DRC clean; LVS passes (SRAMs as black boxes)
+   * - setup at ss, func_high
+     - -1.357 ns, 199 endpoints, TNS -67.06 ns
+     - -1.546 ns, 250 endpoints, TNS -75.23 ns
+   * - setup at ss, func_low
+     - -0.421 ns, 6 endpoints
+     - -0.016 ns, one endpoint
+   * - hold, scan shift at ff
+     - -0.011 ns, csi_pull into u_merger.pull_reg
+     - -0.012 ns, the same endpoint
+   * - recovery, every mode
+     - passes
+     - passes (scan shift +3.463 ns at ss)
+   * - scan_clk port-register arrival at ss
+     - 1.443 ns from the mean (limit 1.2)
+     - 0.798 ns
+   * - clock-pin slew at tt
+     - 140.35 ps at worst
+     - 141.95 ps at worst
+   * - antenna
+     - 210 nets
+     - 308 nets
+   * - slew over 1 ns at ss
+     - 243 pins, worst 2.745 ns
+     - 202 pins, worst 1.522 ns (diodes ANTENNA_7474 and ANTENNA_7476)
+   * - capacitance
+     - 5 pins at ss, worst 235.2 fF
+     - one SRAM read data pin, 29.42 fF at ss against 27.56 fF
+   * - minimum pulse width on core_clk
+     - at least 4.112 ns at ss
+     - at least 4.103 ns at ss
+   * - static IR drop
+     - 
+     - 0.045% (VGND), estimate
+   * - power on the workload, tt
+     - 
+     - 174.3 mW (estimate)
+
+The worst setup path is the crossbar select of B6 and B8, from
+``u_channel0.u_sequencer.input_occupancy[0]_reg`` to
+``u_channel0.u_crossbar.select[90]_reg``, 0.19 ns worse than in B8. The
+path report was not read further in this run.
+
 What B10 leaves open
 --------------------
 
-* The route of every net was still running at iteration 47 of 64 when this
-  record was written, so B10 has no routed ECO database and no sign-off
-  figures yet. The antenna pass (commit 333039c) routes the nets on the
-  markers that the route leaves again, with the diodes' nets.
-* The encoder knot of channel 0. The ECO's setup repair crowds gates of
-  drive 4 and 8 there, and keeping them out of it did not clear the knot in
-  the one trial made.
-* Setup, antennas, slew and the scan clock's port arrival stand as in B8's
-  sign-off figures until a sign-off run reads a B10 database.
+* Setup at ss on the crossbar selects (-1.546 ns), the 308 antenna nets,
+  202 pins over 1 ns slew at ss and one SRAM read pin over its capacitance,
+  the func_low crossing into committed (-0.016 ns) and the hold miss at
+  csi_pull in scan shift at ff (12 ps).
+* The antenna pass's access-point failure, whose cell neighbour was not
+  found.

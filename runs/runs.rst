@@ -206,11 +206,11 @@ The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
      - knots in the same two places as B8's
      - 1,382 cells changed, 692 diodes
    * - B10
-     - 333039c flow with the ECO of 85ae756 (placement from d6ba8c3, link strip of 160 um)
-     - routed stage clean; ECO edit passes; the ECO's route of every net at 2 violations after iteration 47 of 64 (the route of the changed nets held 224 from iteration 13 and was stopped)
-     - -0.041 after the tree; -1.129 at global route; -0.499 after the ECO's repairs, before its route (flow's view)
-     - -0.158 after the tree; -76.7 at global route; -12.3 after the ECO's repairs
-     - scan shift ff +0.051 after the repairs, before the route
+     - 451e765 (placement from d6ba8c3 with the 160 um link strip, ECO route of every net, antenna pass without rounds)
+     - GDS, hand-off views and a whole sign-off run in a clone (SIGNOFF FAIL, 22 checks pass; routing, lvs and clocks failed only on emptied pending rows)
+     - -0.041 after the tree; -1.129 at global route; -0.499 after the ECO's repairs (flow's view); -1.546 routed (sign-off, func_high, ss); -0.016 in func_low
+     - -0.158 after the tree; -76.7 at global route; -75.23 routed
+     - -0.012 (scan shift, ff, csi_pull); recovery passes
      - 0
-     - 0 router violations on the routed stage after 12 iterations (1,515 s, 12 threads); 716 antenna nets there
-     - 1,185 cells changed, 717 diodes
+     - 0 router violations on the routed stage (12 iterations) and after the ECO's route (iteration 48); DRC clean, LVS passes; 308 antenna nets
+     - 1,185 cells changed, 717 diodes; cell area 751,402 um2 (sign-off figure; B6 743,913)
