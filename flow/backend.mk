@@ -68,11 +68,14 @@ export ECO_ROUTE_ATTEMPTS ?= 4
 # gained in run B8.
 export ECO_ROUTE_ROUNDS ?= 1
 export ECO_ROUTE_ROUND_ITERATIONS ?= 64
-# Rounds of diodes and a route of their nets after the ECO's route. In run
-# B10 the first round fitted 352 diodes and its route then stopped on a pin
-# without access point (DRT-1231, a capture_pointer register's RESET_B), so
-# none is made by default and the pass only reports the antenna nets.
-export ECO_ANTENNA_ROUNDS ?= 0
+# Rounds of diodes and a route of their nets after the touch passes. In run
+# B10 the first round stopped on a pin without access point (DRT-1231, a
+# capture_pointer register's RESET_B, on a net whose wires the route had
+# kept); a route now takes such a pin's nets off as well and starts again.
+export ECO_ANTENNA_ROUNDS ?= 2
+# Nets that the touch passes' route takes the wires off (as ECO_ROUTE_SCOPE)
+export TOUCH_ROUTE_SCOPE ?= changed
+export TOUCH_ROUTE_ATTEMPTS ?= 8
 # A trunk guide on met1 or met2 longer than this many gcells goes to met3 or met4
 export TRUNK_GUIDE_GCELLS ?= 4
 
@@ -86,7 +89,8 @@ $(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTIO
 $(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
 $(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl)
 $(call stamp,eco_route,$(ECO_ROOM_DISPLACEMENT) $(ECO_ROUTE_SCOPE) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_route.tcl)
-$(call stamp,eco_antenna,$(ECO_ANTENNA_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_antenna.tcl)
+$(call stamp,touch,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT) $(TOUCH_ROUTE_SCOPE) $(TOUCH_ROUTE_ATTEMPTS) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl flow/eco_route.tcl)
+$(call stamp,eco_antenna,$(ECO_ANTENNA_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS) $(TOUCH_ROUTE_ATTEMPTS),$(BUILD)/touch.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_antenna.tcl)
 $(call stamp,finish,,$(BUILD)/eco_antenna.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
@@ -135,7 +139,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp $(BUILD)/5_1_grt.odb
 # beside the gate pins that break the antenna rule and a detailed route of
 # the changed nets and their neighbours' nets (flow/eco_route.tcl).
 ECO_SESSION := ECO_EXTRACTED=5_route $(OPENROAD) flow/eco.tcl
-eco: $(BUILD)/5_7_eco_antenna.odb
+eco: $(BUILD)/5_8_eco_antenna.odb
 
 # The routed stage's extraction, one corner a session
 $(BUILD)/5_route_%.spef: $(BUILD)/eco.stamp $(BUILD)/5_route.odb
@@ -156,12 +160,34 @@ $(BUILD)/5_5_eco_shift_hold.odb: $(BUILD)/eco.stamp $(BUILD)/5_4_eco_shift.odb
 $(BUILD)/5_6_eco.odb: $(BUILD)/eco_route.stamp $(BUILD)/5_5_eco_shift_hold.odb
 	$(call run_stage,5_6_eco,ECO_PASS=route ECO_STAGES="5_5_eco_shift_hold 5_6_eco" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
 
-$(BUILD)/5_7_eco_antenna.odb: $(BUILD)/eco_antenna.stamp $(BUILD)/5_6_eco.odb
-	$(call run_stage,5_7_eco_antenna,ECO_PASS=antenna ECO_STAGES="5_6_eco 5_7_eco_antenna" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_antenna.tcl)
+# TOUCH-UP OF THE ROUTED ECO
+# The same edit passes on the ECO's routed database with its own extraction:
+# slew, capacitance and setup in func_low at ss, hold in scan shift and in
+# func_high at ff, and a route of the touched cells' nets alone. The antenna
+# pass then puts diodes beside the gate pins that still break the rule.
+TOUCH_SESSION := ECO_EXTRACTED=5_6_eco $(OPENROAD) flow/eco.tcl
+
+$(BUILD)/5_6_eco_%.spef: $(BUILD)/touch.stamp $(BUILD)/5_6_eco.odb
+	$(call run_stage,5_6_eco_$*_spef,CORNERS=$* CHECK_STAGE=5_6_eco NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/5_7_1_touch.odb: $(BUILD)/touch.stamp $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco_slow.spef $(BUILD)/5_6_eco_fast.spef
+	$(call run_stage,5_7_1_touch,ECO_PASS=touch ECO_STAGES="5_6_eco 5_7_1_touch" NUM_THREADS=$(BACKEND_THREADS) CORNERS=slow SIGNOFF_MODE=func_low $(TOUCH_SESSION))
+
+$(BUILD)/5_7_2_touch_shift_hold.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_1_touch.odb
+	$(call run_stage,5_7_2_touch_shift_hold,ECO_PASS=hold ECO_STAGES="5_7_1_touch 5_7_2_touch_shift_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=scan_shift $(TOUCH_SESSION))
+
+$(BUILD)/5_7_3_touch_hold.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_2_touch_shift_hold.odb
+	$(call run_stage,5_7_3_touch_hold,ECO_PASS=hold ECO_STAGES="5_7_2_touch_shift_hold 5_7_3_touch_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=func_high $(TOUCH_SESSION))
+
+$(BUILD)/5_7_4_touch_route.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_3_touch_hold.odb
+	$(call run_stage,5_7_4_touch_route,ECO_PASS=route ECO_STAGES="5_7_3_touch_hold 5_7_4_touch_route" ECO_ROUTE_SCOPE=$(TOUCH_ROUTE_SCOPE) ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+
+$(BUILD)/5_8_eco_antenna.odb: $(BUILD)/eco_antenna.stamp $(BUILD)/5_7_4_touch_route.odb
+	$(call run_stage,5_8_eco_antenna,ECO_PASS=antenna ECO_STAGES="5_7_4_touch_route 5_8_eco_antenna" ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_antenna.tcl)
 
 # FINISH
 finish: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_7_eco_antenna.odb
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp $(BUILD)/5_8_eco_antenna.odb
 	$(call run_stage,6_final,$(BACKEND_OPENROAD) flow/finish.tcl)
 
 gds: $(BUILD)/6_final.gds

@@ -8,6 +8,11 @@ source flow/backend_setup.tcl
 # changed to a list beside its database.
 source flow/eco_cells.tcl
 
+# A pass that reads the database that it was extracted from starts a new
+# list of changed cells: the touch passes on the ECO's routed database hand
+# only their own cells to the route after them.
+if {$input eq $::env(ECO_EXTRACTED)} { set changed {} }
+
 # CONSTRAINTS AND PARASITICS
 # Functional passes free scan_en as the tree's repair does; a scan shift pass
 # reads that mode as it stands. Every pass reads the routed stage's extraction
@@ -202,7 +207,7 @@ proc repeat_net {net} {
 
   # The net keeps its ports: from an input port the sinks move to the last
   # repeater's net, otherwise the driver moves to the first one's.
-  set head [odb::dbNet_create $::block eco_repeat_[incr ::repeated_nets]]
+  set head [odb::dbNet_create $::block ${::repeat_prefix}_repeat_[incr ::repeated_nets]]
   set clock [expr {[$net getSigType] eq "CLOCK"}]
   if {$clock} { $head setSigType CLOCK }
   if {$from_port} {
@@ -222,7 +227,7 @@ proc repeat_net {net} {
     set along_y [expr {$step - $along_x}]
     set x [expr {$x0 + ($x1 >= $x0 ? $along_x : -$along_x)}]
     set y [expr {$y0 + ($y1 >= $y0 ? $along_y : -$along_y)}]
-    set name eco_repeater_[incr ::repeaters]
+    set name ${::repeat_prefix}_repeater_[incr ::repeaters]
     set kind [expr {$clock ? "clkbuf" : "buf"}]
     set cell [add_cell $name sky130_fd_sc_hd__${kind}_[expr {$step == 0 ? 4 : 8}] [list $x $y]]
     [$cell findITerm A] connect $input
@@ -240,8 +245,8 @@ proc repeat_net {net} {
 # Nets whose pins break the slew or capacitance limit after the repair
 set repeaters 0
 set repeated_nets 0
-proc repeat_long_nets {} {
-  set first $::repeated_nets
+set repeat_prefix [expr {$pass eq "touch" ? "touch" : "eco"}]
+proc violating_nets {} {
   set report $::reports/eco_slew_query.txt
   report_check_types -max_slew -max_capacitance -violators > $report
   set handle [open $report]
@@ -261,6 +266,12 @@ proc repeat_long_nets {} {
     dict set nets [$net getName] $net
   }
   close $handle
+  return $nets
+}
+
+proc repeat_long_nets {} {
+  set first $::repeated_nets
+  set nets [violating_nets]
   set count 0
   dict for {name net} $nets {
     set added [repeat_net $net]
@@ -277,6 +288,44 @@ if {$pass eq "setup"} {
   # The sizing loads some drivers past the slew limit again.
   repair_electrical
   repeat_long_nets
+}
+
+# TOUCH-UP OF THE ROUTED ECO
+# The ECO's route lays every net anew, and on the new wires some drivers that
+# the setup pass had sized on the routed stage's wires break the slew limit
+# (run B10: 202 pins at ss, most of them on gates of drive 1 or 2 within
+# 0.1 ns of the limit), so the touch pass repairs them on the ECO's own
+# extraction. repair_design leaves clock nets alone, and a clock driver over
+# the limit takes the strongest cell of its kind (run B10: the scan clock's
+# repeater to the test multiplexers, a clkbuf_8 on 495 fF at 1.48 ns). The
+# pass runs in func_low, where only the link and ring domains' paths are
+# tight, so that its setup repair sizes those without touching the encoder.
+proc upsize_clock_drivers {} {
+  set kept [lmap entry $::clock_cells {lindex $entry 0}]
+  set count 0
+  dict for {name net} [violating_nets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isOutputSignal] || $inst in $kept} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*__(clkbuf|clkinv|buf|inv))_\d+$} $master -> kind]} continue
+      set strongest [$::db findMaster ${kind}_16]
+      if {$strongest eq "NULL" || $master eq "${kind}_16"} continue
+      puts "clock driver: [$inst getName] $master to ${kind}_16 on $name"
+      $inst swapMaster $strongest
+      incr count
+    }
+  }
+  puts "clock driver: $count upsized"
+}
+
+if {$pass eq "touch"} {
+  repair_electrical
+  upsize_clock_drivers
+  repeat_long_nets
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "sizeup" -skip_pin_swap
+  repair_electrical
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
 

@@ -115,7 +115,35 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   puts "eco antenna: round $round, [llength $diodes] diodes, [llength $moved] cells shifted, [dict size $route_nets] nets to route, wires taken off $taken"
 
   # DETAILED ROUTE
-  detailed_route -output_drc $reports/${output}_drc_$round.rpt -droute_end_iter $::env(ECO_ROUTE_ROUND_ITERATIONS) -verbose 1
+  # The router can stop on a pin without access point on a net whose wires
+  # it kept (run B10's first round: a capture_pointer register's RESET_B).
+  # That cell's nets are then taken off too and the route starts again, at
+  # most ECO_ROUTE_ATTEMPTS times.
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${output}_drc_$round.rpt -droute_end_iter $::env(ECO_ROUTE_ROUND_ITERATIONS) -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} { error "detailed route: $message" }
+    if {[incr attempts] >= $::env(ECO_ROUTE_ATTEMPTS)} { error "detailed route: [lindex $pins 1] without access point after $attempts attempts" }
+    set taken 0
+    foreach {match pin_name} $pins {
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL"} { error "detailed route names $pin_name, not in the design" }
+      set pin_net [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getNet]
+      foreach net [lsort -unique [list $pin_net {*}[reroute_nets $inst 0]]] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr taken
+      }
+    }
+    puts "eco antenna: round $round stopped at [expr {[llength $pins] / 2}] pins without access point, wires taken off $taken more nets"
+  }
   set violations [detailed_route_num_drvs]
   puts "eco antenna: round $round, $violations violations"
   if {$violations != 0} break

@@ -36,7 +36,10 @@ foreach line [split [read $handle] "\n"] {
   if {[string match "*(VIOLATED)*" $line] && $pin_name ne ""} { dict set victims $pin_name $net_name }
 }
 close $handle
+# Diodes of an earlier route keep their names.
 set count 0
+while {[$block findInst eco_diode_$count] ne "NULL"} { incr count }
+set first_diode $count
 dict for {pin_name net_name} $victims {
   set slash [string last / $pin_name]
   set gate [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
@@ -46,7 +49,7 @@ dict for {pin_name net_name} $victims {
   [$diode findITerm DIODE] connect $net
   incr count
 }
-puts "eco route: [dict size $victims] gate pins break the antenna rule, $count diodes"
+puts "eco route: [dict size $victims] gate pins break the antenna rule, [expr {$count - $first_diode}] diodes"
 place_changes
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
@@ -160,14 +163,18 @@ for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS) && $violations != 0} {incr
     set failed [catch {detailed_route {*}$route_options} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
-    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} { error "detailed route: $message" }
-    if {[incr attempts] >= $::env(ECO_ROUTE_ATTEMPTS)} { error "detailed route: $pin_name without access point after $attempts attempts" }
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "detailed route names $pin_name, not in the design" }
-    set taken [take_wires_off [add_cell_and_neighbours $inst]]
-    puts "eco route: round $round stopped at $pin_name, wires taken off $taken more nets"
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} { error "detailed route: $message" }
+    if {[incr attempts] >= $::env(ECO_ROUTE_ATTEMPTS)} { error "detailed route: [lindex $pins 1] without access point after $attempts attempts" }
+    set taken 0
+    foreach {match pin_name} $pins {
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL"} { error "detailed route names $pin_name, not in the design" }
+      incr taken [take_wires_off [add_cell_and_neighbours $inst]]
+    }
+    puts "eco route: round $round stopped at [expr {[llength $pins] / 2}] pins without access point, wires taken off $taken more nets"
   }
   set violations [detailed_route_num_drvs]
   write_db $build/${output}_round.odb

@@ -1,5 +1,5 @@
 source flow/backend_setup.tcl
-load_design 5_7_eco_antenna
+load_design 5_8_eco_antenna
 
 # FILL
 # Plain fill cells only: decap cells placed after routing can break spacing
