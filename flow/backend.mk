@@ -73,8 +73,11 @@ export ECO_ROUTE_ROUND_ITERATIONS ?= 64
 # capture_pointer register's RESET_B, on a net whose wires the route had
 # kept); a route now takes such a pin's nets off as well and starts again.
 export ECO_ANTENNA_ROUNDS ?= 2
+# Farthest distance, in um, of an antenna pass diode from its gate
+export ECO_DIODE_DISTANCE ?= 10
 # Nets that the touch passes' route takes the wires off (as ECO_ROUTE_SCOPE)
 export TOUCH_ROUTE_SCOPE ?= changed
+export TOUCH_ROUTE_DIODES ?= 0
 export TOUCH_ROUTE_ATTEMPTS ?= 8
 # A trunk guide on met1 or met2 longer than this many gcells goes to met3 or met4
 export TRUNK_GUIDE_GCELLS ?= 4
@@ -89,8 +92,8 @@ $(call stamp,grt,$(GRT_LAYER_ADJUSTMENT) $(GRT_ITERATIONS) $(GRT_ALLOW_CONGESTIO
 $(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp $(BACKEND_SETUP) flow/route.tcl)
 $(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl)
 $(call stamp,eco_route,$(ECO_ROOM_DISPLACEMENT) $(ECO_ROUTE_SCOPE) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_route.tcl)
-$(call stamp,touch,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT) $(TOUCH_ROUTE_SCOPE) $(TOUCH_ROUTE_ATTEMPTS) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl flow/eco_route.tcl)
-$(call stamp,eco_antenna,$(ECO_ANTENNA_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS) $(TOUCH_ROUTE_ATTEMPTS),$(BUILD)/touch.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_antenna.tcl)
+$(call stamp,touch,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT) $(TOUCH_ROUTE_SCOPE) $(TOUCH_ROUTE_DIODES) $(TOUCH_ROUTE_ATTEMPTS) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl flow/eco_route.tcl)
+$(call stamp,eco_antenna,$(ECO_ANTENNA_ROUNDS) $(ECO_DIODE_DISTANCE) $(ECO_ROUTE_ROUND_ITERATIONS) $(TOUCH_ROUTE_ATTEMPTS),$(BUILD)/touch.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_antenna.tcl)
 $(call stamp,finish,,$(BUILD)/eco_antenna.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)
@@ -158,7 +161,7 @@ $(BUILD)/5_5_eco_shift_hold.odb: $(BUILD)/eco.stamp $(BUILD)/5_4_eco_shift.odb
 	$(call run_stage,5_5_eco_shift_hold,ECO_PASS=hold ECO_STAGES="5_4_eco_shift 5_5_eco_shift_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=scan_shift $(ECO_SESSION))
 
 $(BUILD)/5_6_eco.odb: $(BUILD)/eco_route.stamp $(BUILD)/5_5_eco_shift_hold.odb
-	$(call run_stage,5_6_eco,ECO_PASS=route ECO_STAGES="5_5_eco_shift_hold 5_6_eco" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,5_6_eco,ECO_PASS=route ECO_ROUTE_DIODES=1 ECO_STAGES="5_5_eco_shift_hold 5_6_eco" NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
 
 # TOUCH-UP OF THE ROUTED ECO
 # The same edit passes on the ECO's routed database with its own extraction:
@@ -180,7 +183,7 @@ $(BUILD)/5_7_3_touch_hold.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_2_touch_shift_h
 	$(call run_stage,5_7_3_touch_hold,ECO_PASS=hold ECO_STAGES="5_7_2_touch_shift_hold 5_7_3_touch_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=func_high $(TOUCH_SESSION))
 
 $(BUILD)/5_7_4_touch_route.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_3_touch_hold.odb
-	$(call run_stage,5_7_4_touch_route,ECO_PASS=route ECO_STAGES="5_7_3_touch_hold 5_7_4_touch_route" ECO_ROUTE_SCOPE=$(TOUCH_ROUTE_SCOPE) ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,5_7_4_touch_route,ECO_PASS=route ECO_STAGES="5_7_3_touch_hold 5_7_4_touch_route" ECO_ROUTE_SCOPE=$(TOUCH_ROUTE_SCOPE) ECO_ROUTE_DIODES=$(TOUCH_ROUTE_DIODES) ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
 
 $(BUILD)/5_8_eco_antenna.odb: $(BUILD)/eco_antenna.stamp $(BUILD)/5_7_4_touch_route.odb
 	$(call run_stage,5_8_eco_antenna,ECO_PASS=antenna ECO_STAGES="5_7_4_touch_route 5_8_eco_antenna" ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_antenna.tcl)

@@ -25,6 +25,7 @@ global_route -start_incremental
 # DIODES
 # Each gate pin that breaks the antenna rule on the routed wires gets a diode
 # beside it (run B7: 699 pins, 344 of them flag registers' D pins on met3).
+# The touch passes' route leaves them to the antenna pass (ECO_ROUTE_DIODES 0).
 check_antennas -report_file $reports/${output}_antenna_before.txt
 set handle [open $reports/${output}_antenna_before.txt]
 set net_name ""
@@ -40,7 +41,7 @@ close $handle
 set count 0
 while {[$block findInst eco_diode_$count] ne "NULL"} { incr count }
 set first_diode $count
-dict for {pin_name net_name} $victims {
+dict for {pin_name net_name} [expr {$::env(ECO_ROUTE_DIODES) ? $victims : {}}] {
   set slash [string last / $pin_name]
   set gate [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
   set net [$block findNet $net_name]
