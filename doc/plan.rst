@@ -234,14 +234,24 @@ each corner:
   clock delay cell ahead of the ring test multiplexer's scan input;
 * a diode beside each gate pin that still breaks the antenna rule on the
   routed wires;
-* a detailed route (``flow/eco_route.tcl``) of every net that a new, resized
-  or moved cell touches and of the nets of the cells that abut it in its
-  row, around the other wires, with every other cell locked in place;
-* an antenna pass (``flow/eco_antenna.tcl``) that reports the antenna nets.
-  Its rounds, each a diode beside every gate pin that the new route made
-  break the rule and a route of the diodes' nets, their neighbours' nets
-  and the nets on any router markers, are off by default, since the first
-  one stopped on a pin without access point in run B10.
+* a detailed route (``flow/eco_route.tcl``) of every signal net, with every
+  cell locked in place;
+* touch passes on the routed ECO database with its own extraction: slew,
+  capacitance and setup repair at ss in func_low, where only the link and
+  ring domains' paths are tight, with the strongest cell of its kind on a
+  clock driver over the slew limit and repeaters on the nets that still
+  break a limit, then hold repair at ff in scan shift and in func_high, a
+  diode beside each gate pin that breaks the antenna rule, and a route of
+  every signal net again, since a route of the touched nets alone did not
+  converge (run B11);
+* an antenna pass (``flow/eco_antenna.tcl``) of at most two rounds, each a
+  diode in the nearest free sites within 10 um of every gate pin that still
+  breaks the rule and a route of the diodes' nets alone. No other cell
+  moves. A round whose route stops, or leaves violations after 20
+  iterations, is undone.
+
+A route that stops on pins without access point, on nets whose wires it had
+kept, takes those cells' nets off as well and starts again.
 
 Each new hold buffer is moved beside the load at the end of its chain, so
 that the driver, sized for the long wire, keeps it. Each new or resized cell

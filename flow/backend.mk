@@ -75,10 +75,18 @@ export ECO_ROUTE_ROUND_ITERATIONS ?= 64
 export ECO_ANTENNA_ROUNDS ?= 2
 # Farthest distance, in um, of an antenna pass diode from its gate
 export ECO_DIODE_DISTANCE ?= 10
-# Nets that the touch passes' route takes the wires off (as ECO_ROUTE_SCOPE)
-export TOUCH_ROUTE_SCOPE ?= changed
-export TOUCH_ROUTE_DIODES ?= 0
+# Nets that the touch passes' route takes the wires off (as ECO_ROUTE_SCOPE),
+# and whether it puts diodes beside the gate pins that break the antenna
+# rule first. On run B10's ECO database the route of the 381 touched nets
+# came to 6,902 violations after its first iteration and 4,182 after its
+# fourth, 4,018 of them shorts all over the south band, so the touch route
+# takes every net, as the ECO's route does.
+export TOUCH_ROUTE_SCOPE ?= all
+export TOUCH_ROUTE_DIODES ?= 1
 export TOUCH_ROUTE_ATTEMPTS ?= 8
+# Router iterations of an antenna pass round, which is undone if violations
+# are left
+export ECO_ANTENNA_ITERATIONS ?= 20
 # A trunk guide on met1 or met2 longer than this many gcells goes to met3 or met4
 export TRUNK_GUIDE_GCELLS ?= 4
 
@@ -93,7 +101,7 @@ $(call stamp,route,$(DROUTE_END_ITER) $(ROUTE_ANTENNA_ROUNDS),$(BUILD)/grt.stamp
 $(call stamp,eco,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(RESET_BRANCH_LOADS) $(RING_SCAN_DELAY_CELL) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT),$(BUILD)/route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl)
 $(call stamp,eco_route,$(ECO_ROOM_DISPLACEMENT) $(ECO_ROUTE_SCOPE) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ATTEMPTS) $(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_route.tcl)
 $(call stamp,touch,$(SETUP_MARGIN_NS) $(HOLD_MARGIN_NS) $(ECO_REPEATER_SPACING) $(ECO_ROOM_DISPLACEMENT) $(TOUCH_ROUTE_SCOPE) $(TOUCH_ROUTE_DIODES) $(TOUCH_ROUTE_ATTEMPTS) $(ECO_ROUTE_HALO) $(ECO_ROUTE_ROUND_ITERATIONS),$(BUILD)/eco_route.stamp $(BACKEND_SETUP) flow/parasitics.tcl flow/extract.tcl flow/eco.tcl flow/eco_cells.tcl flow/eco_route.tcl)
-$(call stamp,eco_antenna,$(ECO_ANTENNA_ROUNDS) $(ECO_DIODE_DISTANCE) $(ECO_ROUTE_ROUND_ITERATIONS) $(TOUCH_ROUTE_ATTEMPTS),$(BUILD)/touch.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_antenna.tcl)
+$(call stamp,eco_antenna,$(ECO_ANTENNA_ROUNDS) $(ECO_DIODE_DISTANCE) $(ECO_ANTENNA_ITERATIONS) $(TOUCH_ROUTE_ATTEMPTS),$(BUILD)/touch.stamp $(BACKEND_SETUP) flow/eco_cells.tcl flow/eco_antenna.tcl)
 $(call stamp,finish,,$(BUILD)/eco_antenna.stamp $(BACKEND_SETUP) flow/finish.tcl flow/stream.py)
 
 BACKEND_OPENROAD := NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD)

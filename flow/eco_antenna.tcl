@@ -179,7 +179,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set stopped ""
   while 1 {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${output}_drc_$round.rpt -droute_end_iter $::env(ECO_ROUTE_ROUND_ITERATIONS) -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/${output}_drc_$round.rpt -droute_end_iter $::env(ECO_ANTENNA_ITERATIONS) -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
