@@ -69,10 +69,11 @@ export ECO_ROUTE_ATTEMPTS ?= 4
 export ECO_ROUTE_ROUNDS ?= 1
 export ECO_ROUTE_ROUND_ITERATIONS ?= 64
 # Rounds of diodes and a route of their nets after the touch passes. In run
-# B10 the first round stopped on a pin without access point (DRT-1231, a
-# capture_pointer register's RESET_B, on a net whose wires the route had
-# kept); a route now takes such a pin's nets off as well and starts again.
-export ECO_ANTENNA_ROUNDS ?= 2
+# B11 the first round (240 diodes in free sites, 210 nets) stopped once on a
+# pin without access point and then held 2,277 violations from its
+# seventeenth iteration to its twentieth, and was undone, so none is made by
+# default and the pass only reports the antenna nets.
+export ECO_ANTENNA_ROUNDS ?= 0
 # Farthest distance, in um, of an antenna pass diode from its gate
 export ECO_DIODE_DISTANCE ?= 10
 # Nets that the touch passes' route takes the wires off (as ECO_ROUTE_SCOPE),
@@ -173,9 +174,9 @@ $(BUILD)/5_6_eco.odb: $(BUILD)/eco_route.stamp $(BUILD)/5_5_eco_shift_hold.odb
 
 # TOUCH-UP OF THE ROUTED ECO
 # The same edit passes on the ECO's routed database with its own extraction:
-# slew, capacitance and setup in func_low at ss, hold in scan shift and in
-# func_high at ff, and a route of the touched cells' nets alone. The antenna
-# pass then puts diodes beside the gate pins that still break the rule.
+# slew, capacitance and setup in func_low at ss, setup by sizing in func_high
+# at ss, hold in scan shift and in func_high at ff, and a route of every net
+# after diodes beside the gate pins that break the antenna rule.
 TOUCH_SESSION := ECO_EXTRACTED=5_6_eco $(OPENROAD) flow/eco.tcl
 
 $(BUILD)/5_6_eco_%.spef: $(BUILD)/touch.stamp $(BUILD)/5_6_eco.odb
@@ -184,17 +185,20 @@ $(BUILD)/5_6_eco_%.spef: $(BUILD)/touch.stamp $(BUILD)/5_6_eco.odb
 $(BUILD)/5_7_1_touch.odb: $(BUILD)/touch.stamp $(BUILD)/5_6_eco.odb $(BUILD)/5_6_eco_slow.spef $(BUILD)/5_6_eco_fast.spef
 	$(call run_stage,5_7_1_touch,ECO_PASS=touch ECO_STAGES="5_6_eco 5_7_1_touch" NUM_THREADS=$(BACKEND_THREADS) CORNERS=slow SIGNOFF_MODE=func_low $(TOUCH_SESSION))
 
-$(BUILD)/5_7_2_touch_shift_hold.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_1_touch.odb
-	$(call run_stage,5_7_2_touch_shift_hold,ECO_PASS=hold ECO_STAGES="5_7_1_touch 5_7_2_touch_shift_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=scan_shift $(TOUCH_SESSION))
+$(BUILD)/5_7_2_touch_setup.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_1_touch.odb
+	$(call run_stage,5_7_2_touch_setup,ECO_PASS=touch_setup ECO_STAGES="5_7_1_touch 5_7_2_touch_setup" NUM_THREADS=$(BACKEND_THREADS) CORNERS=slow SIGNOFF_MODE=func_high $(TOUCH_SESSION))
 
-$(BUILD)/5_7_3_touch_hold.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_2_touch_shift_hold.odb
-	$(call run_stage,5_7_3_touch_hold,ECO_PASS=hold ECO_STAGES="5_7_2_touch_shift_hold 5_7_3_touch_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=func_high $(TOUCH_SESSION))
+$(BUILD)/5_7_3_touch_shift_hold.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_2_touch_setup.odb
+	$(call run_stage,5_7_3_touch_shift_hold,ECO_PASS=hold ECO_STAGES="5_7_2_touch_setup 5_7_3_touch_shift_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=scan_shift $(TOUCH_SESSION))
 
-$(BUILD)/5_7_4_touch_route.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_3_touch_hold.odb
-	$(call run_stage,5_7_4_touch_route,ECO_PASS=route ECO_STAGES="5_7_3_touch_hold 5_7_4_touch_route" ECO_ROUTE_SCOPE=$(TOUCH_ROUTE_SCOPE) ECO_ROUTE_DIODES=$(TOUCH_ROUTE_DIODES) ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+$(BUILD)/5_7_4_touch_hold.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_3_touch_shift_hold.odb
+	$(call run_stage,5_7_4_touch_hold,ECO_PASS=hold ECO_STAGES="5_7_3_touch_shift_hold 5_7_4_touch_hold" NUM_THREADS=$(BACKEND_THREADS) CORNERS=fast SIGNOFF_MODE=func_high $(TOUCH_SESSION))
 
-$(BUILD)/5_8_eco_antenna.odb: $(BUILD)/eco_antenna.stamp $(BUILD)/5_7_4_touch_route.odb
-	$(call run_stage,5_8_eco_antenna,ECO_PASS=antenna ECO_STAGES="5_7_4_touch_route 5_8_eco_antenna" ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_antenna.tcl)
+$(BUILD)/5_7_5_touch_route.odb: $(BUILD)/touch.stamp $(BUILD)/5_7_4_touch_hold.odb
+	$(call run_stage,5_7_5_touch_route,ECO_PASS=route ECO_STAGES="5_7_4_touch_hold 5_7_5_touch_route" ECO_ROUTE_SCOPE=$(TOUCH_ROUTE_SCOPE) ECO_ROUTE_DIODES=$(TOUCH_ROUTE_DIODES) ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_route.tcl)
+
+$(BUILD)/5_8_eco_antenna.odb: $(BUILD)/eco_antenna.stamp $(BUILD)/5_7_5_touch_route.odb
+	$(call run_stage,5_8_eco_antenna,ECO_PASS=antenna ECO_STAGES="5_7_5_touch_route 5_8_eco_antenna" ECO_ROUTE_ATTEMPTS=$(TOUCH_ROUTE_ATTEMPTS) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_antenna.tcl)
 
 # FINISH
 finish: $(BUILD)/6_final.odb

@@ -327,6 +327,15 @@ if {$pass eq "touch"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "sizeup" -skip_pin_swap
   repair_electrical
 }
+
+# The setup pass in func_high sizes the encoder's and crossbar's gates on the
+# ECO's own wires (run B11: -0.912 ns at ss after the touch route, against
+# -1.546 ns on the ECO's route). Buffering is left out, since the routed nets
+# have only their extraction.
+if {$pass eq "touch_setup"} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -sequence "sizeup" -skip_pin_swap
+  repair_electrical
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
 
 # HOLD BUFFERS BESIDE THEIR LOADS
