@@ -240,15 +240,17 @@ each corner:
   capacitance and setup repair at ss in func_low, where only the link and
   ring domains' paths are tight, with the strongest cell of its kind on a
   clock driver over the slew limit and repeaters on the nets that still
-  break a limit, then hold repair at ff in scan shift and in func_high, a
+  break a limit, setup repair by sizing alone at ss in func_high, then hold
+  repair at ff in scan shift and in func_high, a
   diode beside each gate pin that breaks the antenna rule, and a route of
   every signal net again, since a route of the touched nets alone did not
   converge (run B11);
-* an antenna pass (``flow/eco_antenna.tcl``) of at most two rounds, each a
-  diode in the nearest free sites within 10 um of every gate pin that still
-  breaks the rule and a route of the diodes' nets alone. No other cell
-  moves. A round whose route stops, or leaves violations after 20
-  iterations, is undone.
+* an antenna pass (``flow/eco_antenna.tcl``) that reports the antenna nets.
+  Its rounds, each a diode in the nearest free sites within 10 um of every
+  gate pin that still breaks the rule and a route of the diodes' nets
+  alone, with no other cell moved, are off by default: in run B11 the route
+  of such a round held 2,277 violations after 20 iterations and the round
+  was undone.
 
 A route that stops on pins without access point, on nets whose wires it had
 kept, takes those cells' nets off as well and starts again.
