@@ -9,7 +9,8 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 ``backend_second_pass.rst`` for X45, X50R and B2, ``backend_third_pass.rst``
 for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
 B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7, ``backend_eighth_pass.rst`` for B8,
-``backend_ninth_pass.rst`` for B9 and ``backend_tenth_pass.rst`` for B10.
+``backend_ninth_pass.rst`` for B9, ``backend_tenth_pass.rst`` for B10 and
+``backend_eleventh_pass.rst`` for B11.
 The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
 ``bench_mutant_98.rst``.
 
@@ -214,3 +215,12 @@ The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
      - 0
      - 0 router violations on the routed stage (12 iterations) and after the ECO's route (iteration 48); DRC clean, LVS passes; 308 antenna nets
      - 1,185 cells changed, 717 diodes; cell area 751,402 um2 (sign-off figure; B6 743,913)
+   * - B11
+     - 3df41d3, on B10's ECO database (stages up to the ECO's route copied from B10's build)
+     - touch passes on the ECO's own extraction, a second route of every net, an antenna round undone; GDS, hand-off views and a whole sign-off run in a clone (SIGNOFF OPEN, 25 checks pass; open: antenna, slack, electrical)
+     - -0.016 before the touch passes, 0.000 after (func_low, flow's view); -0.912 routed (sign-off, func_high, ss); +0.026 in func_low
+     - -39.21 routed
+     - +0.036 (scan shift, ff, scan_in[3]); recovery passes
+     - 
+     - 0 router violations after the touch route (iteration 21); the changed-nets form and the antenna round did not converge (4,081 after 4 iterations, 2,277 after 20); DRC clean, LVS passes; 210 antenna nets
+     - 109 cells touched, 350 diodes; 105 slew pins, no capacitance pin; cell area 752,850 um2 (sign-off figure)
