@@ -190,10 +190,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     }
     set taken 0
     foreach {match pin_name} $pins {
-      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-      if {$inst eq "NULL"} { error "detailed route names $pin_name, not in the design" }
+      set inst [pin_cell $pin_name]
       set pin_net [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getNet]
       foreach net [lsort -unique [list $pin_net {*}[reroute_nets $inst 0]]] {
         set wire [$net getWire]

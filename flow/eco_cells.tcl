@@ -32,6 +32,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# Cell of a pin that the router names, with its brackets escaped or not
+proc pin_cell {pin_name} {
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "detailed route names $pin_name, not in the design" }
+  return $inst
+}
+
 proc driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} { return [$term getInst] }

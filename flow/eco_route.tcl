@@ -169,10 +169,7 @@ for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS) && $violations != 0} {incr
     if {[incr attempts] >= $::env(ECO_ROUTE_ATTEMPTS)} { error "detailed route: [lindex $pins 1] without access point after $attempts attempts" }
     set taken 0
     foreach {match pin_name} $pins {
-      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-      if {$inst eq "NULL"} { error "detailed route names $pin_name, not in the design" }
+      set inst [pin_cell $pin_name]
       incr taken [take_wires_off [add_cell_and_neighbours $inst]]
     }
     puts "eco route: round $round stopped at [expr {[llength $pins] / 2}] pins without access point, wires taken off $taken more nets"
