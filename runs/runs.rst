@@ -9,8 +9,8 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 ``backend_second_pass.rst`` for X45, X50R and B2, ``backend_third_pass.rst``
 for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
 B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7, ``backend_eighth_pass.rst`` for B8,
-``backend_ninth_pass.rst`` for B9, ``backend_tenth_pass.rst`` for B10 and
-``backend_eleventh_pass.rst`` for B11.
+``backend_ninth_pass.rst`` for B9, ``backend_tenth_pass.rst`` for B10, ``backend_eleventh_pass.rst`` for B11
+and ``backend_twelfth_pass.rst`` for B12.
 The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
 ``bench_mutant_98.rst``.
 
@@ -224,3 +224,12 @@ The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
      - 
      - 0 router violations after the touch route (iteration 21); the changed-nets form and the antenna round did not converge (4,081 after 4 iterations, 2,277 after 20); DRC clean, LVS passes; 210 antenna nets
      - 109 cells touched, 350 diodes; 105 slew pins, no capacitance pin; cell area 752,850 um2 (sign-off figure)
+   * - B12
+     - 335c2ef, on B10's ECO database (as B11)
+     - B11's passes with setup sizing in func_high at ss added, a route of every net, no antenna round; GDS, hand-off views and a whole sign-off run in a clone (SIGNOFF OPEN, 25 checks pass; open: antenna, slack, electrical)
+     - -1.085 before the sizing, -0.968 after (flow's view); -0.870 routed (sign-off, func_high, ss); +0.014 in func_low
+     - -26.79 routed
+     - +0.027 (scan shift, ff, scan_in[3]); recovery passes
+     - 
+     - 0 router violations after the touch route (iteration 26); DRC clean, LVS passes; 205 antenna nets
+     - 261 cells touched, 350 diodes; 125 slew pins, no capacitance pin; cell area 753,380 um2 (sign-off figure)

@@ -6,13 +6,13 @@ It is one flat block in sky130hd at 90 MHz, with three modes (`func_high`, `func
 
 ![Routed layout of frostfish_evr](doc/layout.png)
 
-Routed layout of run B11 after the ECO and its touch passes, with fill, streamed to GDS (RTL of commit 2ef5425, flow of commit 3df41d3; `flow/layout_image.py`, met2 to met4): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
+Routed layout of run B12 after the ECO and its touch passes, with fill, streamed to GDS (RTL of commit 2ef5425, flow of commit 335c2ef; `flow/layout_image.py`, met2 to met4): the SRAM field of two rows of four in the middle, both channels' front ends in the south band above their flag pins, readers and merger in the north band.
 
 ## Status
 
 The design is **not signed off**. RTL, bench, models, constraints, the whole flow to GDS and the hand-off views are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). **Release 1.0** is the build of commit 1a658e6, made by run B6 (runs/backend_sixth_pass.rst), whose whole `signoff run` said SIGNOFF FAIL with 24 checks passing.
 
-The best routed database is run B11's (flow of commit 3df41d3, runs/backend_eleventh_pass.rst). The routed stage goes through an ECO on its own extraction (`make eco`: repairs, repeaters, hold buffers beside their loads, the core reset's branch drivers, diodes and a route of every net, `flow/eco.tcl` and `flow/eco_route.tcl`), then through touch passes on the ECO's own extraction (slew, capacitance and func_low setup at ss, hold at ff in scan shift and func_high) and a second route of every net. `make signoff` on that database in a clone says **SIGNOFF OPEN**: 25 checks pass, routing, DRC, LVS and clocks among them, and the project's own checks pass. Three checks stay open in `signoff/pending`, each after at least three attempts: setup at ss in func_high (-0.912 ns on channel 0's encoder into the crossbar selects), 210 antenna nets, and 105 pins over 1 ns slew at ss (worst 1.18 ns). Commit 335c2ef adds a touch pass that sizes gates for setup in func_high; its first run, B12, is recorded in runs/ when it has finished. The table gives B11's figures where B11 measured them and B6's elsewhere. The history of the runs is in runs/runs.rst.
+The best routed database is run B12's (flow of commit 335c2ef, runs/backend_twelfth_pass.rst). The routed stage goes through an ECO on its own extraction (`make eco`: repairs, repeaters, hold buffers beside their loads, the core reset's branch drivers, diodes and a route of every net, `flow/eco.tcl` and `flow/eco_route.tcl`), then through touch passes on the ECO's own extraction (slew, capacitance and func_low setup at ss, setup sizing in func_high at ss, hold at ff in scan shift and func_high) and a second route of every net. `make signoff` on that database in a clone says **SIGNOFF OPEN**: 25 checks pass, routing, DRC, LVS and clocks among them, and the project's own checks pass. Three checks stay open in `signoff/pending`, each after at least three attempts: setup at ss in func_high (-0.870 ns on channel 0's encoder into the crossbar selects), 205 antenna nets, and 125 pins over 1 ns slew at ss (worst 1.126 ns; run B11, without the func_high sizing, had 105). B11 and B12 started from B10's ECO database, with the stages before it copied from B10's build (runs/backend_eleventh_pass.rst); `make` from a clean checkout runs them all. The table gives B12's figures where B12 measured them and B6's elsewhere. The history of the runs is in runs/runs.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -25,34 +25,34 @@ The best routed database is run B11's (flow of commit 3df41d3, runs/backend_elev
 | rate switch under load (requirement 8) | no word lost, duplicated or reordered | passes on the RTL and on B6's synthesized and final netlists (bench `rate_switch`) | sign-off `bench`, `gatesim`, B6 |
 | coverage of the RTL | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 7 in the whole draw (the lost reset of channel 1's `occupancy_from_skid`, equivalent at the ports, runs/bench_mutant_7.rst) and 98 in control (stray bank writes ahead of the write pointer, which no port shows and which the bench may not watch inside the design, runs/bench_mutant_98.rst) | sign-off `mutants`, B6 |
-| four-state reset simulation | no control output unknown after reset | passes on B6's, B10's and B11's final netlists (400 checks of every control output) | `make fourstate`, B6, B10, B11 |
+| four-state reset simulation | no control output unknown after reset | passes on B6's, B11's and B12's final netlists (400 checks of every control output) | `make fourstate`, B6, B11, B12 |
 | starting utilization | 46% | 46.2% at the floorplan; 49.3% routed (sign-off figure) | `make check-floorplan`, B6 |
 | core outline | near 2:1, long edges south and north | 3,695 x 1,692 um (2.18:1) | floorplan |
-| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on B6's, B10's and B11's final netlists | `make check-scan`, B6, B10, B11 |
+| scan chains | about 16, at most 1,000 flops, one clock domain each | 16 chains, at most 760 flops; shift simulation passes through all 16 on B6's, B11's and B12's final netlists | `make check-scan`, B6, B11, B12 |
 | global route | no overflow | 0 overflow | B6 flow log |
-| detailed route | no violation | B11: 0 after the touch passes' route of every net (iteration 21, 2,508 s on 12 threads); B10: 0 on the routed stage (12 iterations) and after the ECO's route (iteration 48); a route of a few hundred nets among kept wires did not converge in B11 (4,081 violations after 4 iterations, 2,277 after 20) | B11 and B10 flow logs |
+| detailed route | no violation | B12: 0 after the touch passes' route of every net (iteration 26, 3,976 s on 12 threads); B11: 0 after iteration 21; B10: 0 on the routed stage (12 iterations) and after the ECO's route (iteration 48); a route of a few hundred nets among kept wires did not converge in B11 (4,081 violations after 4 iterations, 2,277 after 20) | B12, B11 and B10 flow logs |
 | setup slack, func_high, ss, flow estimates | 0 | -0.039 ns after the tree; -1.201 ns on the final global routes after their slew repair (B5: -1.778 ns) | B6 flow logs |
-| core_clk skew / insertion | 0.6 / 3.5 ns from the selection's input, every mode and corner | 0.477 / 3.050 ns at ss in func_high, 3.092 ns insertion in scan shift; tt 0.306 / 1.730, ff 0.204 / 1.161 (B10: 0.465 / 3.031 at ss) | `make check-clocks CLOCK_STAGE=6_final`, B11 |
-| link_clk skew / insertion | 0.6 / 3.0 ns | 0.246 / 2.578 ns at ss; tt 0.170 / 1.462, ff 0.120 / 0.986 (B10: 0.246 / 2.591) | same |
-| Gray bus skew | 2 ns | 1.250 ns at ss in func_high, 1.262 ns in func_low, 1.221 ns in scan shift (B10: 1.263, 1.271, 1.296 ns) | same |
-| antennas | clean | 210 nets (B10: 308, B8: 210, B6: 696); the antenna pass's round on B11 was undone after its route held 2,277 violations, and makes no round by default | sign-off `antenna`, B11 |
-| routed setup, all modes, ss to ff, extracted, 5% OCV | 0 | -0.912 ns (func_high, ss; input_occupancy[0] into the crossbar select[90], 201 of 30,773 endpoints, TNS -39.21 ns); func_low at ss +0.026 ns; tt and ff pass; B10: -1.546 ns and -0.016 ns; B6: -2.432 ns | sign-off `slack`, B11 |
-| routed hold and recovery | 0 | pass in every mode and corner: hold at worst +0.036 ns in scan shift at ff (scan_in[3] into a skid flag's SCD pin), recovery at worst +4.061 ns at ss, removal +0.067 ns at ff (B10: -0.012 ns hold at csi_pull) | sign-off `slack`, B11 |
-| minimum pulse width on core_clk (requirement 8) | 0 in every mode | met in every mode and corner: at least 4.090 ns at ss in func_high, 4.136 ns in func_low, 4.664 ns in scan shift | sign-off `slack`, `pulse_width` items, B11 |
-| clock arrival at port registers; clock-pin slew | within 0.5 ns of the mean (more in the slow modes); 150 ps at tt | all 36 items pass: scan_clk port registers 0.870 ns from the mean at ss in scan shift against 1.2 ns (B10: 0.798 ns), core_clk 0.248 ns; clock-pin slew at tt 139.5 ps at worst | sign-off `clocks`, B11 |
-| slew and capacitance | Liberty's and the SDC's limits | 105 pins over 1 ns slew at ss, worst 1.18 ns at `_17906_` (the crossbar's selected[32]); no pin over capacitance or fanout (B10: 202 slew pins, worst 1.522 ns, and one SRAM read data pin at 29.42 fF) | sign-off `electrical`, B11 |
+| core_clk skew / insertion | 0.6 / 3.5 ns from the selection's input, every mode and corner | 0.482 / 3.058 ns at ss in func_high, 3.100 ns insertion in scan shift; tt 0.305 / 1.735, ff 0.203 / 1.164 (B11: 0.477 / 3.050 at ss) | `make check-clocks CLOCK_STAGE=6_final`, B12 |
+| link_clk skew / insertion | 0.6 / 3.0 ns | 0.245 / 2.583 ns at ss; tt 0.170 / 1.467, ff 0.120 / 0.989 (B11: 0.246 / 2.578) | same |
+| Gray bus skew | 2 ns | 1.252 ns at ss in func_high, 1.263 ns in func_low, 1.228 ns in scan shift (B11: 1.250, 1.262, 1.221 ns) | same |
+| antennas | clean | 205 nets (B11: 210, B10: 308, B6: 696); the antenna pass's round on B11 was undone after its route held 2,277 violations, and makes no round by default | sign-off `antenna`, B12 |
+| routed setup, all modes, ss to ff, extracted, 5% OCV | 0 | -0.870 ns (func_high, ss; input_occupancy[0] into the crossbar select[90], 96 of 30,773 endpoints, TNS -26.79 ns); func_low at ss +0.014 ns; tt and ff pass; B11: -0.912 ns; B10: -1.546 ns and -0.016 ns; B6: -2.432 ns | sign-off `slack`, B12 |
+| routed hold and recovery | 0 | pass in every mode and corner: hold at worst +0.027 ns in scan shift at ff (scan_in[3] into a skid flag's SCD pin), recovery at worst +4.054 ns at ss, removal +0.066 ns at ff (B10: -0.012 ns hold at csi_pull) | sign-off `slack`, B12 |
+| minimum pulse width on core_clk (requirement 8) | 0 in every mode | met in every mode and corner: at least 4.094 ns at ss in func_high, 4.136 ns in func_low, 4.661 ns in scan shift | sign-off `slack`, `pulse_width` items, B12 |
+| clock arrival at port registers; clock-pin slew | within 0.5 ns of the mean (more in the slow modes); 150 ps at tt | all 36 items pass: scan_clk port registers 0.867 ns from the mean at ss in scan shift against 1.2 ns, core_clk 0.253 ns; clock-pin slew at tt 140.05 ps at worst | sign-off `clocks`, B12 |
+| slew and capacitance | Liberty's and the SDC's limits | 125 pins over 1 ns slew at ss, worst 1.126 ns at `_17906_` (the crossbar's selected[32]); no pin over capacitance or fanout (B11: 105 slew pins, worst 1.18 ns; B10: 202, worst 1.522 ns, and one SRAM read data pin at 29.42 fF) | sign-off `electrical`, B12 |
 | equivalence, RTL match, structure, crossings | pass | pass (scan_en and test_mode held at 0) | sign-off, B6 |
-| DRC, LVS | clean | B11: DRC clean, LVS passes (490,213 instances, SRAMs as black boxes); B8: 66 DRC markers and 28 LVS shorts at the router's markers | sign-off `drc`, `lvs`, B11 and B8 |
-| routing, grid, placement, macros, parasitics, corners | clean | all pass | sign-off, B11 |
-| power on the workload, tt | reported | 174.3 mW (estimate; B6: 174.4 mW, of which 72.5 mW in the SRAMs) | sign-off `power`, B11 |
-| static IR drop | 2% per rail | 0.045%, 0.81 mV (estimate) | sign-off `ir`, B11 |
+| DRC, LVS | clean | B12: DRC clean, LVS passes (490,130 instances, SRAMs as black boxes); B8: 66 DRC markers and 28 LVS shorts at the router's markers | sign-off `drc`, `lvs`, B12 and B8 |
+| routing, grid, placement, macros, parasitics, corners | clean | all pass | sign-off, B12 |
+| power on the workload, tt | reported | 174.3 mW (estimate; B6: 174.4 mW, of which 72.5 mW in the SRAMs) | sign-off `power`, B12 |
+| static IR drop | 2% per rail | 0.045%, 0.81 mV (estimate) | sign-off `ir`, B12 |
 | outline (goal) | at most 6,366,744 um2 | 6,366,743.7 um2 | sign-off `goals` |
-| hand-off views | every view, checked | 20 views; LEF check passes (1,431 signal pins, GDS compared); models load at every mode and corner (one with a negative margin), pin margins in doc/handoff.rst for B6 | `make handoff`, B11 and B6 |
-| whole sign-off run | SIGNOFF PASS | B11: SIGNOFF OPEN, 25 checks pass; open: antenna, slack, electrical; B10: SIGNOFF FAIL, 22 checks pass | `make signoff` in a clone, B11 (runs/backend_eleventh_pass.rst) |
+| hand-off views | every view, checked | 20 views; LEF check passes (1,431 signal pins, GDS compared); models load at every mode and corner (one with a negative margin), pin margins in doc/handoff.rst for B6 | `make handoff`, B12 and B6 |
+| whole sign-off run | SIGNOFF PASS | B12: SIGNOFF OPEN, 25 checks pass; open: antenna, slack, electrical (B11 the same; B10: SIGNOFF FAIL, 22 checks pass) | `make signoff` in a clone, B12 (runs/backend_twelfth_pass.rst) |
 
 Figures that rest on the SRAMs' timing or power are estimates: the macros have a typical Liberty view only, derated by 10%.
 
-Open items, worst first: setup at ss in func_high on channel 0's encoder into the crossbar selects (-0.912 ns in B11, after flag groups beside their pins in B5, registers beside their pins in B6, sizing in the ECO in B8 and B10, and repeaters and driver sizing on the ECO's own wires in B11); the 210 antenna nets (rounds after routing in B4, diodes on the first global routes in B5 and B6, diodes before a route of every net in B8, B10 and B11, and antenna passes after the route in B10 and B11, whose routes of the diodes' nets among kept wires did not finish); 105 pins over 1 ns slew at ss; mutants 7 and 98, which no test at the ports tells apart. The figures without a run name come from B6, the release (runs/backend_sixth_pass.rst).
+Open items, worst first: setup at ss in func_high on channel 0's encoder into the crossbar selects (-0.870 ns in B12, after flag groups beside their pins in B5, registers beside their pins in B6, sizing in the ECO in B8 and B10, repeaters and driver sizing on the ECO's own wires in B11, and setup sizing on them in B12); the 205 antenna nets (rounds after routing in B4, diodes on the first global routes in B5 and B6, diodes before a route of every net in B8, B10, B11 and B12, and antenna passes after the route in B10 and B11, whose routes of the diodes' nets among kept wires did not finish); 125 pins over 1 ns slew at ss; mutants 7 and 98, which no test at the ports tells apart. The figures without a run name come from B6, the release (runs/backend_sixth_pass.rst).
 
 ## Using the repository
 
