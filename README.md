@@ -12,7 +12,7 @@ Routed layout of run B12 after the ECO and its touch passes, with fill, streamed
 
 The design is **not signed off**. RTL, bench, models, constraints, the whole flow to GDS and the hand-off views are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). **Release 1.0** is the build of commit 1a658e6, made by run B6 (runs/backend_sixth_pass.rst), whose whole `signoff run` said SIGNOFF FAIL with 24 checks passing.
 
-The best routed database is run B12's (flow of commit 335c2ef, runs/backend_twelfth_pass.rst). The routed stage goes through an ECO on its own extraction (`make eco`: repairs, repeaters, hold buffers beside their loads, the core reset's branch drivers, diodes and a route of every net, `flow/eco.tcl` and `flow/eco_route.tcl`), then through touch passes on the ECO's own extraction (slew, capacitance and func_low setup at ss, setup sizing in func_high at ss, hold at ff in scan shift and func_high) and a second route of every net. `make signoff` on that database in a clone says **SIGNOFF OPEN**: 25 checks pass, routing, DRC, LVS and clocks among them, and the project's own checks pass. Three checks stay open in `signoff/pending`, each after at least three attempts: setup at ss in func_high (-0.870 ns on channel 0's encoder into the crossbar selects), 205 antenna nets, and 125 pins over 1 ns slew at ss (worst 1.126 ns; run B11, without the func_high sizing, had 105). B11 and B12 started from B10's ECO database, with the stages before it copied from B10's build (runs/backend_eleventh_pass.rst); `make` from a clean checkout runs them all. The table gives B12's figures where B12 measured them and B6's elsewhere. The history of the runs is in runs/runs.rst.
+The best routed database is run B12's (flow of commit 335c2ef, runs/backend_twelfth_pass.rst). The routed stage goes through an ECO on its own extraction (`make eco`: repairs, repeaters, hold buffers beside their loads, the core reset's branch drivers, diodes and a route of every net, `flow/eco.tcl` and `flow/eco_route.tcl`), then through touch passes on the ECO's own extraction (slew, capacitance and func_low setup at ss, setup sizing in func_high at ss, hold at ff in scan shift and func_high) and a second route of every net. `make signoff` on that database in a clone says **SIGNOFF OPEN**: 25 checks pass, routing, DRC, LVS and clocks among them, and the project's own checks pass. Three checks stay open in `signoff/pending`, each after at least three attempts: setup at ss in func_high (-0.870 ns on channel 0's encoder into the crossbar selects), 205 antenna nets, and 125 pins over 1 ns slew at ss (worst 1.126 ns; run B11, without the func_high sizing, had 105). B11 and B12 started from B10's ECO database, with the stages up to it copied from B10's build (runs/backend_eleventh_pass.rst); `make` from a clean checkout runs them all. The table gives B12's figures where B12 measured them and B6's elsewhere. The history of the runs is in runs/runs.rst.
 
 | target | limit | measured | source |
 |---|---|---|---|
