@@ -63,7 +63,7 @@ STAGE_VARS_FLOOR := $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN_X) $(CORE_MARGIN_
   $(MACRO_HALO) $(MACRO_GRID_PITCH) $(MACRO_GRID_OFFSET) $(MAX_SCAN_CHAIN)
 STAGE_VARS_PDN := $(STRAP_WIDTH) $(STRAP_PITCH)
 STAGE_VARS_GLOBAL := $(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(LINK_STRIP)
-STAGE_VARS_PLACE := $(SETUP_MARGIN_NS) $(FLAG_GROUP_RISE)
+STAGE_VARS_PLACE := $(SETUP_MARGIN_NS) $(FLAG_GROUP_RISE) $(MAX_FANOUT)
 
 $(call stamp,views,$(STAGE_VARS_VIEWS),flow/sram_views.tcl $(SRAM_LEF) $(SRAM_LIB) $(SRAM_VERILOG))
 $(call stamp,synth,$(STAGE_VARS_SYNTH),$(BUILD)/views.stamp flow/synth.tcl $(RTL_FILES))
@@ -200,6 +200,55 @@ model:
 	  echo "model $$name: exit $$status, $$(( $$(date +%s) - start )) s"; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# SEQUENCER EQUIVALENCE
+# The stall and request logic was restructured after the RTL freeze of commit
+# 2ef5425 without changing its function, which this proves, so the sequencer
+# model's results still hold. The frozen module's skid-empty copies are set to
+# the revision's count first, since that change of fanout is not the one
+# under proof.
+FROZEN_RTL := 2ef5425
+
+.PHONY: sequencer-equivalence
+sequencer-equivalence:
+	@mkdir -p build/equivalence
+	@git show $(FROZEN_RTL):rtl/evr_row_sequencer.sv | \
+	  sed -e 's/^module evr_row_sequencer/module evr_row_sequencer_frozen/' \
+	      -e 's|SELECT_COPIES = VECTORS / 8;|SELECT_COPIES = VECTORS / 4;|' \
+	      -e 's|occupancy_from_skid\[v / 8\]|occupancy_from_skid[v / 4]|' > build/equivalence/evr_row_sequencer_frozen.sv
+	@grep -c 'VECTORS / 4;\|v / 4\]' build/equivalence/evr_row_sequencer_frozen.sv | grep -qx 2 || \
+	  { echo "sequencer-equivalence: the frozen module's copies were not found"; exit 1; }
+	@yosys -q -l build/equivalence/sequencer.log scripts/sequencer_equivalence.ys > /dev/null 2>&1 || \
+	  { grep -E 'unproven|ERROR' build/equivalence/sequencer.log | tail -n 3; echo "sequencer-equivalence: fail"; exit 1; }
+	@grep -E 'are proven' build/equivalence/sequencer.log
+	@echo "sequencer-equivalence: pass"
+
+# LATENCY CHECK
+# The RTL bounds a captured segment's first vector word at the FIFO inputs at
+# age 4. The workload is run on two copies of the RTL with the packer's words
+# one and two stages late: the first must pass, the second must meet the
+# check's error.
+LATENCY_DIR := build/latency
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: latency-check
+latency-check:
+	@for delay in 1 2; do \
+	  dir=$(LATENCY_DIR)/delay_$$delay; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl model tb $$dir/ && \
+	  patch -s -d $$dir -p1 < tests/cases/latency_delay_$$delay.patch && \
+	  (cd $$dir && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique --Mdir obj -o bench \
+	    --top-module frostfish_evr_tb $(CURDIR)/tests/cases/cell_models.sv $(SRAM_MODEL) $(BENCH_FILES) > build.log 2>&1) || \
+	    { echo "latency-check: delay $$delay did not build, see $$dir/build.log"; exit 1; }; \
+	  (cd $$dir && timeout 600 obj/bench +verilator+seed+1 +test=workload +period_ns=11.111 > workload.log 2>&1); \
+	  late=$$(grep -c 'first vector word later than 4 cycles' $$dir/workload.log); \
+	  passed=$$(grep -c '^BENCH PASS' $$dir/workload.log); \
+	  echo "latency-check: words $$delay stage(s) late: $$late late-word errors, bench pass $$passed"; \
+	  if [ $$delay -eq 1 ] && { [ $$late -ne 0 ] || [ $$passed -ne 1 ]; }; then exit 1; fi; \
+	  if [ $$delay -eq 2 ] && [ $$late -eq 0 ]; then exit 1; fi; \
+	done; echo "latency-check: pass"
 
 # FUNCTION
 # The bench on the RTL, and the mutants once the bench passes.

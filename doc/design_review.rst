@@ -6,6 +6,11 @@ in it and saw only the requirements and the plan.
 Each worked concrete cases through it: ordinary operation, limits and mode
 changes, and the budgets.
 A second review of the plan added the cases numbered R1 to R5.
+The closure revisions after run B12 (plan, "Encoder loop and stall") were
+reviewed twice in the same way, once as a plan against the design as built
+(cases 13 to 17) and once as the RTL change itself, by a reviewer who saw
+only the requirements, the specification, the plan and the change (cases C1
+to C3).
 The table keeps every fault that was shown, the fix that went into the plan,
 and the test or run that covers it.
 Severity is high where data is lost or the block hangs, medium where a
@@ -167,3 +172,91 @@ requirement is missed, and low where a figure of the plan was wrong.
        sides are live.
      - FIFO Murphi model (the bridge is shared); bench run
        ``ring_core_reset``: rst_n in the middle of back-to-back CONTROL writes
+   * - 13
+     - A prefetch register beside the encoder that holds only the next
+       segment's occupancy adds no segment storage. Counted as a sixth entry,
+       a full FIFO at a row boundary lets row R+1 be requested at r+4, the
+       array launches R+1.0 and R+1.1 at r+7 and r+8 under a stall that
+       blocks only from r+9, and R+1.1 overflows the skid at r+9. Left out of
+       the count, every segment waits a cycle in the skid and a stream of
+       empty rows slows past five cycles by the eighth row.
+     - high
+     - No prefetch register. The occupancy register moves beside the
+       encoder with its OR at the pins, which leaves latency and the stall
+       arithmetic unchanged.
+     - Sequencer Murphi model (40,081 states, no error);
+       ``make sequencer-equivalence``; bench figure ``empty_row_cycles``
+       (5.00); bench run ``fifo_full``
+   * - 14
+     - A maximum wire length derived from the antenna ratio of the smallest
+       gate input (0.126 um2 at a ratio of 400) is 72 um on met1 and met2 and
+       31.5 um on met3 and met4. Signal nets average 122 um, so the repair
+       would add up to 63,000 repeaters (about 52% utilization) and at least
+       2.4 ns on the occupancy wire that the revision shortens.
+     - high
+     - No length limit for the whole design. Jumpers on the final global
+       routes and diodes on the flagged nets; a length only on a flagged net,
+       from its own sink gate area.
+     - Antenna count and setup at ss of the run that adds the jumpers
+       (runs/)
+   * - 15
+     - The diode round after detailed routing and an incremental ECO both
+       route a few nets among kept wires, which failed in B9 (1,649
+       violations after iteration 10) and B11 (pins without access point on
+       reset nets the ECO had not touched). Without them the route of every
+       net stays, and a clean rebuild does not fit four hours.
+     - medium
+     - The cause of the pin-access failures among kept wires is found first.
+       Until then the route of every net stays, and its time is counted in
+       the clean run.
+     - A route of the changed nets of one ECO on a routed database, with its
+       violations per iteration (runs/)
+   * - 16
+     - The flags' budget for the OR at the pins and its wire to a register
+       beside the encoder was given as 4.4 ns for 0.9 mm. From the arr_clk
+       pin, 11.111 - 6.0 - 0.333 = 4.778 ns, less the register's setup, 0.2 ns
+       of clock OCV and the port register's clock offset, and the farthest
+       group's wire is up to 1.5 mm.
+     - medium
+     - The plan states the budget for up to 1.5 mm, to be checked on the
+       placed and routed input paths with propagated clocks.
+     - Input paths of the flag groups at ss in the run records
+   * - 17
+     - The latency check bounded the first vector word at the FIFO inputs at
+       age 6. The write follows 2.5 cycles later (writer register, macro input
+       register, falling-edge write), so the check allowed 8.5 cycles against
+       the limit of 7. The word reaches the FIFO inputs at age 3 and is
+       written at 5.5 cycles, so one stage is spare, not two.
+     - medium
+     - The check bounds the first word at the FIFO inputs at age 4, and the
+       plan says one spare stage.
+     - The check in every bench run; ``make latency-check``: words two stages
+       late meet the check's error, words one stage late pass
+   * - C1
+     - The group-occupancy register is an enable scan flop, whose setup at
+       ss is 0.87 to 0.96 ns, not about 0.5 ns. The flags' budget is then
+       about 2.9 ns, and an OR of two OR4 levels with 1.5 mm of wire took
+       3.22 ns on a trial placement at ss. Mapped for area, the OR misses.
+     - medium
+     - The budget is stated at about 2.9 ns. The OR is written as kept NOR2
+       and NAND2 levels (1.64 ns with the wire on the same trial), and the
+       input paths are measured on the placed database.
+     - Input paths of the flag groups at ss in the run records
+   * - C2
+     - The plan's floorplan text still put the occupancy register beside the
+       pins with the whole cycle for its output, the sequencer's comment
+       still gave the OR the room of the old placement, and the plan gave
+       five cycles from capture to write with two spare, against 5.5 with
+       one spare.
+     - low
+     - The plan's Floorplan and Throughput sections and the comment are
+       corrected.
+     - This plan
+   * - C3
+     - The change said the index encoding leaves the encoder's loop. The
+       served-mask loop never held it; it lay on the encoder's path into the
+       select registers.
+     - low
+     - The change and the encoder's comment say that the encoding leaves the
+       encoder's cycle.
+     - This plan

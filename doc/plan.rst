@@ -34,10 +34,11 @@ Units
    * - ``evr_priority_encoder``
      - core
      - find-first-SLOTS over the 40 group vectors of the working segment,
-       served mask updated in one cycle
+       one-hot picks, served mask updated in one cycle
    * - ``evr_extract_crossbar``
      - core
-     - per slot, a 40:1 selection of a 16-bit mask, registered
+     - per slot, a one-hot select register and a 40-input AND-OR selection
+       of a 16-bit mask, registered with the pick's vector index
    * - ``evr_packer``
      - core
      - time-high word, row header and vector words, at most four a cycle;
@@ -86,12 +87,10 @@ Nothing was added or cut to reach a size.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2ef5425: ``rtl/`` has not changed since. The
-first routed pass and its whole sign-off run (``runs/backend_second_pass.rst``)
-called for no RTL change so far; the gate-level failure of the bench run
-``reset_core`` from random starts is still being traced and may call for one.
-From here an RTL change needs a reason from a report, a review finding or a
+The RTL was first frozen at commit 2ef5425 and held through run B12.
+From there an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
+The encoder loop and stall revision below is such a change.
 
 At freeze the 46% starting utilization gives a core of 3,695.18 x 1,691.84 um
 and a die of 3,715.42 x 1,713.60 um, with the core 10.12 um in from the west
@@ -137,11 +136,59 @@ Dense scenes therefore fill the FIFOs and the stall paces the array.
 A FIFO of 2,048 words holds 12.7 full rows.
 
 Latency from segment capture (the encoder's load from the skid) to the first
-vector word at a bank is load, encoder, crossbar, packer and bank write, five
-cycles, which leaves two spare against the limit of seven.
+vector word written is 5.5 cycles.
+The first word reaches the FIFO inputs three cycles after capture (encoder,
+select register, mask register and packer), and the writer's register, the
+macro's input register and the write at the clock's falling edge add 2.5.
+One more stage would give 6.5 cycles against the limit of seven, so one
+stage is spare.
+The RTL check in ``evr_row_channel`` bounds the first word at the FIFO inputs
+at age 4, and ``make latency-check`` shows it firing on a copy of the RTL
+whose words are two stages late and passing on one whose words are one stage
+late.
 A pull is answered after five link cycles: pull register, read address,
 SRAM read in the second half of the cycle, capture beside the macro, and the
 ``csi_*`` register.
+
+Encoder loop and stall
+----------------------
+
+In run B12 the routed worst path at ss in func_high ran from a
+group-occupancy register beside its flag pins through the encoder's pick
+loop into a crossbar select copy, 0.870 ns short.
+It spent 1.53 ns in the register's clock-to-Q on 482 fF, 1.14 ns in wire
+buffers, about 7.5 ns in the source multiplexers, the prefix count, the picks
+and the index encoding, and 0.75 ns in the setup of a reset scan flop.
+The stall register's cone was 18 cells deep.
+The revision keeps every cycle count, the skid and the stall response, and
+changes only where the logic and the registers stand:
+
+* The encoder hands out one-hot picks. The crossbar registers them without
+  reset beside the encoder, selects each mask bit by a 40-input AND-OR in the
+  next cycle and encodes the vector index there too, so that the encoding
+  and the wire to the multiplexers leave the loop's cycle. The select
+  registers are used only under ``select_valid``, which is reset.
+* Each of the ten 4-vector blocks of the encoder's source takes its own copy
+  of the busy flag, and each block's four occupancy bits their own copy of
+  the skid-empty flag, so that no select net needs a buffer tree.
+* The group-occupancy register stands beside the encoder and its OR beside
+  the pins (see Floorplan). The flags arrive 6.0 ns after ``arr_clk`` at its
+  pin, and 11.111 - 6.0 - 0.333 = 4.778 ns less about 0.9 ns of setup of the
+  enable scan flop, 0.2 ns of clock OCV and the register's clock offset from
+  ``arr_clk`` (about 0.7 ns) leaves about 2.9 ns at ss for the OR and up to
+  1.5 mm of wire. Mapped for area, the OR is two levels of OR4 gates of over
+  1 ns each, so it is written as kept NOR2 and NAND2 levels, about 1.2 ns.
+* The stall and request decisions depend on this cycle's load only through
+  the count of segments held after the edge. Every other term comes from
+  registers, so both decisions are formed for each value of the count and
+  chosen by it last. The next-state function is unchanged, which
+  ``make sequencer-equivalence`` proves against the frozen sequencer, so the
+  sequencer model's results stand.
+
+A prefetch register that holds only the next segment's occupancy beside the
+encoder was not used. Counted as a skid entry it loses a segment when a full
+FIFO meets the array's three-cycle stall response, and left out of the count
+it slows a stream of empty rows past five cycles.
 
 Clocks
 ------
@@ -290,10 +337,11 @@ its read ports the north band.
 * The south band holds both channels' sequencer, skid, encoder, crossbar and
   packer, channel 0 in the west half and channel 1 in the east half, each
   above its own 641 flag pins. The 1,280 flags never leave this band.
-  Each group-occupancy register of a sequencer and the gates of its 16-input
-  OR are placed beside the group's flag pins, after global placement, so
-  that the flags' OR never crosses the band; the register's output has the
-  whole cycle to reach the encoder.
+  The gates of each group's 16-input OR are placed beside the group's flag
+  pins after global placement, and the group-occupancy register at the
+  middle of its loads, beside the encoder. The OR's output therefore crosses
+  the band in the flags' input path, whose budget is derived under
+  "Encoder loop and stall".
 * The north band holds the readers, the merger and the ``csi_*`` registers
   beside their pins. Global placement pulls part of this logic towards the
   writers it crosses to, so after it the link_clk registers and their logic

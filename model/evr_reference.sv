@@ -9,6 +9,8 @@ package evr_reference;
   localparam int ROWS         = 360;
   localparam int FIFO_WORDS   = 2048;
   localparam int TICK_CYCLES  = 24;               // ref_clk cycles per microsecond
+  localparam int SLOTS        = 4;                // group vectors the encoder picks per cycle
+  localparam int FULL_ROW_WORDS = 2 * GROUPS * SEGMENTS + 2;   // vectors, header and time-high word
 
   // WORD TYPES
   localparam bit [1:0] TYPE_PAD       = 2'b00;
@@ -689,6 +691,11 @@ package evr_reference;
     int            script_gaps [$];    // cycles after the origin with no launch
     int            script_quiet;       // cycles after the origin with no random gap
     int            script_rows;
+    longint        script_request_edges [$];
+
+    // stall rule
+    bit            stall_checked;
+    bit            launched;           // a segment left at the last edge
 
     function new(int channel_number, bit [63:0] seed, time_model clock_model, stream_channel stream_model);
       channel              = channel_number;
@@ -724,6 +731,8 @@ package evr_reference;
       script_origin        = -1;
       script_quiet         = 0;
       script_rows          = 0;
+      stall_checked        = 0;
+      launched             = 0;
     endfunction
 
     function void arm_script(int vectors [$], int gaps [$], int quiet);
@@ -733,6 +742,16 @@ package evr_reference;
       script_rows    = 0;
       script_origin  = -1;
       script_armed   = 1;
+      script_request_edges.delete();
+    endfunction
+
+    // requested segments not launched yet
+    function int unsent_segments();
+      int count;
+      count = 0;
+      foreach (queue[i])
+        count += SEGMENTS;
+      return count - segment_index;
     endfunction
 
     function longint script_cycle();
@@ -796,6 +815,7 @@ package evr_reference;
           if (SEGMENTS * script_rows + s < script_vectors.size())
             scripted_segment(record, s, script_vectors[SEGMENTS * script_rows + s]);
         script_rows++;
+        script_request_edges.push_back(edge_count);
         return;
       end
       case (profile)
@@ -852,6 +872,12 @@ package evr_reference;
       stall_history[2] = stall_history[1];
       stall_history[1] = stall_history[0];
       stall_history[0] = stall;
+
+      // The input register and skid hold at most five segments, so a stall decided
+      // at the last edge needs a segment that could still arrive then: one on the
+      // wires, one unsent, or one of the row requested together with the stall.
+      if (stall_checked && stall && !launched && unsent_segments() == 0 && !request)
+        fail($sformatf("array %0d: stall high with no requested segment left to arrive", channel));
 
       // request
       if (request) begin
@@ -918,6 +944,7 @@ package evr_reference;
         held_cycles = 0;
       end
 
+      launched = launch;
       if (launch) begin
         valid = 1;
         if (queue[0].epoch != epoch)

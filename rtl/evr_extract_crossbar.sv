@@ -2,21 +2,18 @@
 module evr_extract_crossbar
   import evr_pkg::*;
 #(
-  parameter int SLOTS  = 4,
-  parameter int COPIES = 4                       // select register copies per slot
+  parameter int SLOTS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [FLAG_BITS-1:0]   flags,          // segment offered for loading
   input  logic                   load,
   input  logic [SLOTS-1:0]       pick_valid,
-  input  logic [SLOTS-1:0][5:0]  pick_vector,
+  input  logic [SLOTS-1:0][VECTORS-1:0] pick_hit,   // one-hot
   output logic [SLOTS-1:0]       mask_valid,
   output logic [SLOTS-1:0][5:0]  mask_vector,
   output logic [SLOTS-1:0][15:0] mask
 );
-
-  localparam int SHARE = 16 / COPIES;            // mask bits served by one select copy
 
   // WORKING SEGMENT
   logic [FLAG_BITS-1:0] segment;
@@ -39,33 +36,36 @@ module evr_extract_crossbar
   end
 
   // SELECT REGISTERS
-  // Every copy drives the multiplexers of SHARE mask bits only. The keep attribute
-  // stops synthesis from merging the copies back into one heavily loaded register.
-  (* keep *) logic [SLOTS-1:0][COPIES-1:0][5:0] select;
-  logic [SLOTS-1:0]      select_valid;
-  logic [SLOTS-1:0][5:0] select_vector;
+  // The one-hot picks are taken without reset beside the encoder, so that
+  // their wires to the multiplexers fall in the next cycle. They are used
+  // only under select_valid, which has one.
+  logic [SLOTS-1:0][VECTORS-1:0] select_hit;
+  logic [SLOTS-1:0]              select_valid;
+
+  always_ff @(posedge clk) begin
+    select_hit <= pick_hit;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select        <= '0;
-      select_valid  <= '0;
-      select_vector <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++)
-        for (int c = 0; c < COPIES; c++)
-          select[s][c] <= pick_vector[s];
-      select_valid  <= pick_valid;
-      select_vector <= pick_vector;
-    end
+    if (!rst_n)
+      select_valid <= '0;
+    else
+      select_valid <= pick_valid;
   end
 
   // MASK REGISTERS
   logic [SLOTS-1:0][15:0] selected;
+  logic [SLOTS-1:0][5:0]  select_vector;
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++)
+    for (int s = 0; s < SLOTS; s++) begin
       for (int b = 0; b < 16; b++)
-        selected[s][b] = column[b][select[s][b/SHARE]];
+        selected[s][b] = |(column[b] & select_hit[s]);
+      select_vector[s] = '0;
+      for (int i = 0; i < VECTORS; i++)
+        if (select_hit[s][i])
+          select_vector[s] = select_vector[s] | 6'(i);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -12,7 +12,7 @@ module evr_priority_encoder
   input  logic                  advance,        // no pick while low
   output logic                  busy,           // vectors of the working segment still to be picked
   output logic [SLOTS-1:0]      pick_valid,
-  output logic [SLOTS-1:0][5:0] pick_vector,    // 2 * group + polarity
+  output logic [SLOTS-1:0][VECTORS-1:0] pick_hit, // one-hot, vector 2 * group + polarity
   output logic [1:0]            pick_position,
   output logic                  segment_end     // last pick cycle of the working segment
 );
@@ -44,10 +44,15 @@ module evr_priority_encoder
   logic [VECTORS-1:0] source;
   logic               pick_enable;
 
-  // A copy of busy selects the loop's source, away from the control fanout.
-  (* keep *) logic busy_select;
+  // Each block of the source takes its own copy of busy, so that no select
+  // net of the loop needs a buffer tree.
+  (* keep *) logic [BLOCKS-1:0] busy_select;
 
-  assign source      = busy_select ? remaining : occupancy;
+  always_comb begin
+    for (int i = 0; i < VECTORS; i++)
+      source[i] = busy_select[i/BLOCK] ? remaining[i] : occupancy[i];
+  end
+
   assign pick_enable = busy ? advance : load;
 
   // BLOCK TOTALS AND LOCAL PREFIXES
@@ -88,8 +93,9 @@ module evr_priority_encoder
   end
 
   // PICKS
-  logic [SLOTS-1:0][VECTORS-1:0] slot_hit;
-  logic [VECTORS-1:0]            left;
+  // The picks leave one-hot, so that the index encoding falls in the
+  // crossbar's next cycle and not in the encoder's.
+  logic [VECTORS-1:0] left;
 
   always_comb begin
     for (int i = 0; i < VECTORS; i++) begin
@@ -99,19 +105,14 @@ module evr_priority_encoder
       left[i] = source[i] & ahead[SLOTS-1];
       for (int s = 0; s < SLOTS; s++) begin
         at_least       = (s == 0) ? 1'b1 : ahead[s-1];
-        slot_hit[s][i] = source[i] & at_least & ~ahead[s];
+        pick_hit[s][i] = source[i] & at_least & ~ahead[s];
       end
     end
   end
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      pick_valid[s]  = pick_enable & total[s];
-      pick_vector[s] = '0;
-      for (int i = 0; i < VECTORS; i++)
-        if (slot_hit[s][i])
-          pick_vector[s] = pick_vector[s] | 6'(i);
-    end
+    for (int s = 0; s < SLOTS; s++)
+      pick_valid[s] = pick_enable & total[s];
   end
 
   assign pick_position = busy ? working_position : position;
@@ -122,13 +123,13 @@ module evr_priority_encoder
     if (!rst_n) begin
       remaining        <= '0;
       busy             <= 1'b0;
-      busy_select      <= 1'b0;
+      busy_select      <= '0;
       working_position <= '0;
     end else begin
       if (pick_enable) begin
         remaining   <= left;
         busy        <= total[SLOTS];
-        busy_select <= total[SLOTS];
+        busy_select <= {BLOCKS{total[SLOTS]}};
       end
       if (load)
         working_position <= position;

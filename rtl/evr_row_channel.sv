@@ -40,7 +40,7 @@ module evr_row_channel
   logic [8:0]             header_row;
   logic [31:0]            header_time;
   logic [SLOTS-1:0]       pick_valid;
-  logic [SLOTS-1:0][5:0]  pick_vector;
+  logic [SLOTS-1:0][VECTORS-1:0] pick_hit;
   logic [1:0]             pick_position;
   logic                   segment_end;
   logic [SLOTS-1:0]       mask_valid;
@@ -87,7 +87,7 @@ module evr_row_channel
     .advance       (space_ok),
     .busy          (encoder_busy),
     .pick_valid    (pick_valid),
-    .pick_vector   (pick_vector),
+    .pick_hit      (pick_hit),
     .pick_position (pick_position),
     .segment_end   (segment_end)
   );
@@ -100,7 +100,7 @@ module evr_row_channel
     .flags       (head_flags),
     .load        (load),
     .pick_valid  (pick_valid),
-    .pick_vector (pick_vector),
+    .pick_hit    (pick_hit),
     .mask_valid  (mask_valid),
     .mask_vector (mask_vector),
     .mask        (mask)
@@ -149,10 +149,10 @@ module evr_row_channel
 
   // LATENCY CHECK
   // A non-empty segment is captured when the encoder loads it. Its first vector
-  // word must reach the FIFO inputs within six cycles. Words of one cycle always
+  // word must reach the FIFO inputs within four cycles. Words of one cycle always
   // belong to one segment, and a segment's first word is the first vector word
   // after a header or after a word of another segment.
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 4;
 
   logic             capture;
   logic             first_word;

@@ -69,15 +69,31 @@ module evr_row_sequencer
   end
 
   // The group occupancy is taken from the pins, ahead of the register, so that
-  // the encoder's pick loop starts from a flip-flop. The flags arrive 6.0 ns
-  // into the cycle, which leaves room for the 16-input OR.
+  // the encoder's pick loop starts from a flip-flop. The OR stands beside the
+  // pins and the register beside the encoder, so the flags, which arrive
+  // 6.0 ns into the cycle, must cross the band through the OR in about 2.9 ns.
+  // The OR is built of alternating NOR2 and NAND2 levels, each kept, because
+  // synthesis maps it for area into OR4 gates of over 1 ns each at ss.
+  logic [VECTORS-1:0][15:0] group_flags;
+  (* keep *) logic [VECTORS-1:0][7:0] or_level1;      // inverted
+  (* keep *) logic [VECTORS-1:0][3:0] or_level2;
+  (* keep *) logic [VECTORS-1:0][1:0] or_level3;      // inverted
   logic [VECTORS-1:0] pin_occupancy;
   logic [VECTORS-1:0] input_occupancy;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      pin_occupancy[2*g]   = |arr_flags[16*g +: 16];
-      pin_occupancy[2*g+1] = |arr_flags[COLUMNS+16*g +: 16];
+      group_flags[2*g]   = arr_flags[16*g +: 16];
+      group_flags[2*g+1] = arr_flags[COLUMNS+16*g +: 16];
+    end
+    for (int v = 0; v < VECTORS; v++) begin
+      for (int i = 0; i < 8; i++)
+        or_level1[v][i] = ~(group_flags[v][2*i] | group_flags[v][2*i+1]);
+      for (int i = 0; i < 4; i++)
+        or_level2[v][i] = ~(or_level1[v][2*i] & or_level1[v][2*i+1]);
+      for (int i = 0; i < 2; i++)
+        or_level3[v][i] = ~(or_level2[v][2*i] | or_level2[v][2*i+1]);
+      pin_occupancy[v] = ~(or_level3[v][0] & or_level3[v][1]);
     end
   end
 
@@ -107,9 +123,9 @@ module evr_row_sequencer
 
   // The occupancy of the skid's head entry is kept in its own register, with its
   // own copies of the skid-empty flag, because it feeds the encoder's pick loop.
-  // Each copy selects eight occupancy bits, so that no select net needs a
-  // buffer tree.
-  localparam int SELECT_COPIES = VECTORS / 8;
+  // Each copy selects the four occupancy bits of one encoder block, so that
+  // no select net needs a buffer tree.
+  localparam int SELECT_COPIES = VECTORS / 4;
 
   logic [VECTORS-1:0]                  skid_head_occupancy;
   (* keep *) logic [SELECT_COPIES-1:0] occupancy_from_skid;
@@ -133,7 +149,7 @@ module evr_row_sequencer
 
   always_comb begin
     for (int v = 0; v < VECTORS; v++)
-      head_occupancy[v] = occupancy_from_skid[v / 8] ? skid_head_occupancy[v] : input_occupancy[v];
+      head_occupancy[v] = occupancy_from_skid[v / 4] ? skid_head_occupancy[v] : input_occupancy[v];
   end
 
   // ENCODER FEED
@@ -241,26 +257,42 @@ module evr_row_sequencer
     return (total > slots) ? slots : total;
   endfunction
 
-  logic want_row;
-  logic request_safe;
-  logic young_row;
+  // Only buffered waits on this cycle's load, and every other term comes from
+  // registers. Both decisions are therefore formed for each value buffered can
+  // take and chosen by it last, which keeps the load out of the long sums.
+  logic       want_row;
   logic [3:0] young_old;
-  logic [3:0] stall_arrivals;
+  logic [3:0] request_arrivals;
+  logic [3:0] stall_with_row;                       // a row requested in this cycle
+  logic [3:0] stall_without_row;
+  logic [8:0] request_by_count;
+  logic [8:0] stall_by_count;
 
-  assign want_row     = scanning & run & ~hold & (since_request == 3'd4) & (expected <= 4'd4);
-  assign request_safe = buffered + arrivals(allowed, 1'b0, 3, 1'b1, expected) <= 4'(CAPACITY);
-  assign request_next = want_row & request_safe;
+  assign want_row = scanning & run & ~hold & (since_request == 3'd4) & (expected <= 4'd4);
 
   always_comb begin
-    young_row = request_last | request | request_next;
-    young_old = (request_last | request) ? expected - 4'd4 : expected;
-    if (request_last)
-      stall_arrivals = arrivals(allowed, 1'b1, 1, 1'b1, young_old);
-    else if (request)
-      stall_arrivals = arrivals(allowed, 1'b1, 2, 1'b1, young_old);
-    else
-      stall_arrivals = arrivals(allowed, 1'b1, 3, young_row, young_old);
-    stall_next = scanning & (5'(buffered) + 5'(stall_arrivals) > 5'(CAPACITY));
+    young_old        = (request_last | request) ? expected - 4'd4 : expected;
+    request_arrivals = arrivals(allowed, 1'b0, 3, 1'b1, expected);
+    if (request_last) begin
+      stall_with_row    = arrivals(allowed, 1'b1, 1, 1'b1, young_old);
+      stall_without_row = stall_with_row;
+    end else if (request) begin
+      stall_with_row    = arrivals(allowed, 1'b1, 2, 1'b1, young_old);
+      stall_without_row = stall_with_row;
+    end else begin
+      stall_with_row    = arrivals(allowed, 1'b1, 3, 1'b1, young_old);
+      stall_without_row = arrivals(allowed, 1'b1, 3, 1'b0, young_old);
+    end
+
+    for (int count = 0; count <= 8; count++) begin
+      logic [3:0] young;
+      request_by_count[count] = want_row & (4'(count) + request_arrivals <= 4'(CAPACITY));
+      young                   = request_by_count[count] ? stall_with_row : stall_without_row;
+      stall_by_count[count]   = scanning & (5'(count) + 5'(young) > 5'(CAPACITY));
+    end
+
+    request_next = request_by_count[buffered];
+    stall_next   = stall_by_count[buffered];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

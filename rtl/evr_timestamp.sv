@@ -37,13 +37,6 @@ module evr_timestamp (
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [31:0] gray_to_binary(logic [31:0] value);
-    logic [31:0] result;
-    result = value;
-    for (int shift = 1; shift < 32; shift = shift * 2)
-      result = result ^ (result >> shift);
-    return result;
-  endfunction
 
   // PRESET HANDSHAKE
   evr_sync u_request_sync (
@@ -119,13 +112,24 @@ module evr_timestamp (
     .q     (busy_core)
   );
 
+  // GRAY TO BINARY
+  // Five XOR levels, each kept, since synthesis otherwise shares them into a
+  // chain of 14 XOR3 gates, about 10 ns at ss.
+  (* keep *) logic [5:0][31:0] prefix;
+
+  always_comb begin
+    prefix[0] = gray_core;
+    for (int level = 0; level < 5; level++)
+      prefix[level+1] = prefix[level] ^ (prefix[level] >> (1 << level));
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       time_us  <= '0;
       tracking <= 1'b0;
     end else begin
       if (!busy_core)
-        time_us <= gray_to_binary(gray_core);
+        time_us <= prefix[5];
       tracking <= !busy_core;
     end
   end

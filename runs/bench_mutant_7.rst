@@ -91,3 +91,18 @@ What was not run
 The mutants check was not run again, since neither the bench nor the RTL
 changed. The whole draw therefore stays at 29 of 30 against a bar of 26,
 with mutant 7 its survivor. The gate-level runs were not repeated.
+
+Revised RTL
+-----------
+
+The encoder loop and stall revision changed the RTL, and with it the
+mutants' draw. The same mutation of channel 1's sequencer is mutant 30 of
+the new draw, and it survives for the reasons above: the revision keeps the
+register, its load and the reset's two edges, and the picks that reach the
+crossbar are now one-hot (``pick_hit``) but are still gated by
+``pick_valid``, which is low in that cycle::
+
+   30,all,survived,,rtl/evr_row_sequencer.sv:185: u_channel1.u_sequencer.occupancy_from_skid is never reset
+
+The whole draw of the revised RTL scores 29 of 30 with the bench of the
+same commit (``make ci-mutants``).

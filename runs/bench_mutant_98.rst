@@ -73,3 +73,14 @@ bar of 14, and the whole draw at 29 of 30, where mutant 7 (the never-reset
 ``occupancy_from_skid``) also survives. The gate-level runs were not run
 with the monitor, and their names were read from the flat netlist of an
 earlier gatesim run.
+
+Revised RTL
+-----------
+
+In the draw of the revised RTL (encoder loop and stall revision) the same
+mutation of channel 1's FIFO writer is mutant 100 of the control draw, and it
+survives for the reasons above, since the writer did not change::
+
+   100,control,survived,,"rtl/evr_fifo_writer.sv:150: bit 0 of '2'(bank) - write_pointer[1:0]' stuck at 0 as the condition of 'word_valid[lane]', in the logic of u_channel1.u_fifo.u_writer.bank_address (Yosys's $bmux, pin S, bit 0 of 2)"
+
+The control draw scores 19 of 20.

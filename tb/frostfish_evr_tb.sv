@@ -313,7 +313,8 @@ module frostfish_evr_tb;
       last_period = period;
 
       for (int n = 0; n < 2; n++) begin
-        arrays[n].last_period = period;
+        arrays[n].last_period   = period;
+        arrays[n].stall_checked = rst_n && since_release > 16;
         arrays[n].clock_edge(request[n], address[n], stall[n], gaps_allowed && since_release > 24, valid[n], flags[n]);
       end
 
@@ -805,6 +806,101 @@ module frostfish_evr_tb;
                      window_pads, window_idle, window_cycles));
     require(arrays[0].stall_holds > 0 && arrays[1].stall_holds > 0, "stall under sustained load");
 
+    drain(60.0);
+
+    check_cadence();
+  endtask
+
+  // Each pattern gives the encoder cycles of the four segments, and every segment
+  // of a row gets a random count of non-empty group vectors that takes exactly
+  // that many cycles. Ten rows of a pattern are followed by enough empty rows for
+  // the port, which takes at least one word a core cycle from each channel, to
+  // carry the pattern's words away, so that extraction never waits for space.
+  task automatic check_cadence();
+    int      patterns [$] = '{1, 1, 1, 1,   2, 2, 2, 2,   3, 3, 3, 3,   4, 4, 4, 4,   5, 5, 5, 5,
+                             2, 1, 3, 1,   1, 2, 1, 3,   1, 1, 1, 2,   2, 1, 1, 1,   2, 1, 2, 1,
+                             3, 2, 1, 2,   6, 1, 9, 1,   1, 1, 1, 10,  10, 10, 10, 10};
+    int      block_rows = 10;
+    int      vectors [$];
+    int      first_row [$];
+    int      row_cycles [$];
+    int      none [$];
+    int      rows;
+    int      most_waiting [2];
+    realtime deadline;
+
+    // scripted rows
+    for (int p = 0; p < patterns.size() / SEGMENTS; p++) begin
+      int cycles;
+      int words;
+      cycles = 1;
+      for (int segment = 0; segment < SEGMENTS; segment++)
+        cycles += patterns[SEGMENTS * p + segment];
+      first_row.push_back(vectors.size() / SEGMENTS);
+      row_cycles.push_back(cycles);
+      words = 0;
+      repeat (block_rows) begin
+        words++;
+        for (int segment = 0; segment < SEGMENTS; segment++) begin
+          int count;
+          int busy;
+          busy  = patterns[SEGMENTS * p + segment];
+          count = busy == 1 ? random.below(SLOTS + 1) : SLOTS * (busy - 1) + 1 + random.below(SLOTS);
+          vectors.push_back(count);
+          words += count;
+        end
+      end
+      for (int row = 0; 5 * row < words; row++)
+        for (int segment = 0; segment < SEGMENTS; segment++)
+          vectors.push_back(0);
+    end
+    rows = vectors.size() / SEGMENTS;
+
+    set_profile(PROFILE_EMPTY);
+    set_pulls(PULL_EVERY);
+    arrays[0].arm_script(vectors, none, 0);
+    arrays[1].arm_script(vectors, none, 0);
+    most_waiting = '{0, 0};
+    deadline = $realtime + 120000.0;
+    while ((arrays[0].script_rows < rows || arrays[1].script_rows < rows) && $realtime < deadline) begin
+      @(array_updated);
+      for (int n = 0; n < 2; n++)
+        if (arrays[n].script_origin >= 0 && streams[n].waiting_words() > most_waiting[n])
+          most_waiting[n] = streams[n].waiting_words();
+    end
+    require(arrays[0].script_rows == rows && arrays[1].script_rows == rows, "every row of the cadence script");
+    // written words run at most two rows ahead of the model's count
+    require(most_waiting[0] + 2 * FULL_ROW_WORDS < FILL_STOP && most_waiting[1] + 2 * FULL_ROW_WORDS < FILL_STOP,
+            "FIFOs kept from the extraction stop during the cadence script");
+
+    // request intervals within a pattern
+    // Requests run about two rows ahead of the encoder, so the first intervals of
+    // a pattern still follow the pattern before it and are not checked.
+    foreach (row_cycles[p]) begin
+      int shortest [2];
+      int longest [2];
+      for (int n = 0; n < 2; n++) begin
+        shortest[n] = 1 << 20;
+        longest[n]  = 0;
+        for (int row = first_row[p] + 4; row < first_row[p] + block_rows - 1; row++) begin
+          int interval;
+          interval = int'(arrays[n].script_request_edges[row + 1] - arrays[n].script_request_edges[row]);
+          if (interval < shortest[n])
+            shortest[n] = interval;
+          if (interval > longest[n])
+            longest[n] = interval;
+        end
+      end
+      $display("cadence %0d/%0d/%0d/%0d encoder cycles a segment: rows %0d cycles apart expected, channel 0 %0d to %0d, channel 1 %0d to %0d",
+               patterns[SEGMENTS * p], patterns[SEGMENTS * p + 1], patterns[SEGMENTS * p + 2], patterns[SEGMENTS * p + 3],
+               row_cycles[p], shortest[0], longest[0], shortest[1], longest[1]);
+      for (int n = 0; n < 2; n++)
+        if (shortest[n] != row_cycles[p] || longest[n] != row_cycles[p])
+          fail($sformatf("channel %0d: rows of %0d/%0d/%0d/%0d encoder cycles a segment %0d to %0d cycles apart, expected %0d", n,
+                         patterns[SEGMENTS * p], patterns[SEGMENTS * p + 1], patterns[SEGMENTS * p + 2],
+                         patterns[SEGMENTS * p + 3], shortest[n], longest[n], row_cycles[p]));
+    end
+    $display("cadence: %0d rows, at most %0d and %0d words waiting", rows, most_waiting[0], most_waiting[1]);
     drain(60.0);
   endtask
 
