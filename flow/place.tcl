@@ -42,13 +42,14 @@ puts "port buffers moved to their pins: $moved"
 # which arrive 6.0 ns into the cycle. Global placement left the first gate of
 # each OR by its pins and the rest of the cone by the register and the
 # encoder, so that one small gate drove the group's wire across the band: in
-# run B4 sign-off read -6.56 ns on these paths, and in run B5 they stayed at
-# -1.78 ns on the final global routes after repair there. Each register and
-# the gates that feed only it are moved beside the middle of the group's port
-# buffers, FLAG_GROUP_RISE um above them, and legalized there; the register's
-# own output has the whole cycle to reach the encoder. On a trial global route
-# of the placed block the flag paths gained 1.1 ns and the register's output
-# paths lost 0.33 ns (back end, fifth pass: flag groups beside their pins).
+# run B4 sign-off read -6.56 ns on these paths. The gates that feed only the
+# register are moved beside the middle of the group's port buffers,
+# FLAG_GROUP_RISE um above them. Runs B5 to B12 put the register there too,
+# and its output then crossed the band ahead of the encoder's pick loop
+# (B12: 1.53 ns clock-to-Q on 482 fF and 1.14 ns of wire buffers on the worst
+# path), so the register now goes to the middle of its own loads, beside the
+# encoder, and the wire falls in the flags' input path. That path has about
+# 3.4 ns at ss for the OR and up to 1.5 mm of wire (doc/plan.rst, Floorplan).
 proc flag_groups {block} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set rise [expr {round($::env(FLAG_GROUP_RISE) * $dbu)}]
@@ -92,14 +93,33 @@ proc flag_groups {block} {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {[tcl::mathfunc::max {*}$ys] + $rise}]
-    foreach inst $cone {
+    foreach inst [lrange $cone 1 end] {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       incr moved
     }
+
+    # The register at the middle of the cells that its output drives
+    set load_xs {}
+    set load_ys {}
+    foreach term [$reg getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+      foreach load [[$term getNet] getITerms] {
+        if {[$load getInst] eq $reg} continue
+        lassign [[$load getInst] getLocation] load_x load_y
+        lappend load_xs $load_x
+        lappend load_ys $load_y
+      }
+    }
+    if {[llength $load_xs]} {
+      $reg setLocation [expr {round([tcl::mathop::+ {*}$load_xs] / double([llength $load_xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$load_ys] / double([llength $load_ys]))}]
+      $reg setPlacementStatus PLACED
+      incr moved
+    }
     incr groups
   }
-  puts "flag groups: $groups registers and their cones beside their pins, $moved cells moved"
+  puts "flag groups: $groups OR cones beside their pins and registers beside their loads, $moved cells moved"
 }
 flag_groups $block
 

@@ -34,8 +34,8 @@ export STRAP_PITCH ?= 27.2
 # placement (48 passes).
 export PLACE_DENSITY ?= 0.45
 export PLACE_ROUTABILITY ?= 0
-# Height above the flag port buffers at which each group-occupancy register
-# and its OR cone are put before legalization, in um
+# Height above the flag port buffers at which the OR cone of each
+# group-occupancy register is put before legalization, in um
 export FLAG_GROUP_RISE ?= 10
 # Height of the strip at the foot of the north band into which the link
 # domain's cells are lifted from the south band, in um. At 40 the strip above
@@ -44,3 +44,6 @@ export FLAG_GROUP_RISE ?= 10
 export LINK_STRIP ?= 160
 export MAX_SCAN_CHAIN ?= 1000
 export SETUP_MARGIN_NS ?= 0.0
+# Fanout limit of the flow's electrical repair: the 640-load enables become
+# trees of at most 64 loads a buffer
+export MAX_FANOUT ?= 64

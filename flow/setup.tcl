@@ -56,6 +56,9 @@ proc load_constraints {} {
 
 
 # ELECTRICAL REPAIR
+# The flow's own fanout limit makes repair_design build trees on the 640-load
+# enables of the skid and input registers, where its slew repair alone strung
+# 13 buf_16 in series (5.1 ns at placement). It is not a sign-off limit.
 # repair_design leaves a net under case analysis alone, and test_mode, held
 # in every mode, drives the clock gates' test enables and the test
 # multiplexers across the whole core. Its case value is lifted for the repair
@@ -71,6 +74,7 @@ proc repair_electrical {} {
     }
   }
   unset_case_analysis [get_ports test_mode]
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
   repair_design
   set_case_analysis $value [get_ports test_mode]
   foreach entry $kept {
