@@ -150,6 +150,89 @@ A pull is answered after five link cycles: pull register, read address,
 SRAM read in the second half of the cycle, capture beside the macro, and the
 ``csi_*`` register.
 
+Parasitic estimates
+-------------------
+
+Placement, the tree and the global route estimate every wire, and the routed
+stages are extracted with the kit's rules: max at ss, nom at tt and min at
+ff.
+Up to run B12 the estimates used one set of per-layer values near the nominal
+rules at every corner, and placement's resistance was a third of what the
+max rules extract, so every repair before routing worked on wires that were
+too fast at ss.
+Each corner now has its own values, fitted by ``flow/fit_layer_rc.tcl`` on
+run B12's routed database.
+The fit takes the 1,501 nets of the 500 worst setup paths at ss in func_high
+and regresses each net's extracted capacitance and resistance on its routed
+length per layer and its vias.
+Coupling is 49% of the extracted capacitance at ss, and the timer grounds it
+at full value, so the fit counts it the same way.
+
+.. list-table:: Layer values (C in fF/um, R in ohm/um)
+   :header-rows: 1
+
+   * - layer
+     - ss C
+     - ss R
+     - tt C
+     - tt R
+     - ff C
+     - ff R
+   * - met1
+     - 0.1845
+     - 1.6654
+     - 0.1783
+     - 1.2382
+     - 0.1592
+     - 0.9371
+   * - met2
+     - 0.1848
+     - 1.6669
+     - 0.1621
+     - 1.2393
+     - 0.1448
+     - 0.9380
+   * - met3
+     - 0.1811
+     - 0.2317
+     - 0.1750
+     - 0.1705
+     - 0.1570
+     - 0.1267
+   * - met4
+     - 0.2164
+     - 0.2328
+     - 0.1961
+     - 0.1713
+     - 0.1772
+     - 0.1273
+
+The capacitance fits have R2 of 0.981, 0.982 and 0.985 (mean error 10 to
+12% a net), the resistance fits 1.000.
+The cut resistances come out at 9.38, 4.87, 3.63 and 3.25 ohm for mcon to
+via3, close to the kit's 9.3, 4.5, 3.41 and 3.41.
+The global router joins every pin to its gcell centre on met1, so a second
+fit of the layer capacitance against the router's own lengths gives the
+values that the flow uses for met1 to met4 (0.1774, 0.1715, 0.1811 and 0.2010
+fF/um at ss); the resistances are those above.
+Placement's wire values come from the same nets against their Steiner
+lengths, which absorbs the detours: 1.522 ohm/um and 0.1993 fF/um for
+signals at ss (they were 0.525 and 0.1756), 1.189 and 0.1872 at tt, 0.954
+and 0.1673 at ff.
+
+Against run B12's extraction at ss, the placement estimate of the path nets
+moved from -14% capacitance and -69% resistance to -3% and -17%, and its
+worst setup from -0.187 ns to -0.906 ns against the routed -0.870 ns.
+On the same netlist routed from its own final global routes (B12's
+``5_route``, -1.018 ns extracted), the global-route estimate reads -1.355 ns
+with the fitted values and -1.000 ns on the routed worst path: long nets are
+now right, but chains of short nets still read too slow by their pin stubs,
+which no per-layer value can take out.
+Every flow session that repairs or reports timing loads one corner alone,
+since a session of several corners gives the generated clocks one source
+latency for all of them and reads the slow corner's port paths about 2.5 ns
+worse (run B12's routed database, found by the fit).
+
 Encoder loop and stall
 ----------------------
 

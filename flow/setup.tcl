@@ -22,21 +22,51 @@ proc load_design {stage} {
   set_dont_use $::env(DONT_USE_CELLS)
 
   # PARASITIC ESTIMATES
-  # Per-layer values close to the kit's nominal extraction rules. Signals are
-  # estimated on met2 and met3, clocks on met3.
+  # Values per corner, fitted by flow/fit_layer_rc.tcl on run B12's routed
+  # database against the kit's max, nom and min extraction (doc/plan.rst,
+  # Parasitic estimates). Layer capacitance is fitted to the global router's
+  # own lengths, which join every pin to its gcell centre. A stage without
+  # corners, the front end, takes the slow values. li1 and met5 carry no
+  # signal wire and keep their earlier values; via4 takes the cut resistance
+  # that extraction uses.
   set_layer_rc -layer li1 -capacitance 1.499e-04 -resistance 7.176e-02
-  set_layer_rc -layer met1 -capacitance 1.72375e-04 -resistance 8.929e-04
-  set_layer_rc -layer met2 -capacitance 1.36233e-04 -resistance 8.929e-04
-  set_layer_rc -layer met3 -capacitance 2.14962e-04 -resistance 1.567e-04
-  set_layer_rc -layer met4 -capacitance 1.48128e-04 -resistance 1.567e-04
   set_layer_rc -layer met5 -capacitance 1.54087e-04 -resistance 1.781e-05
-  set_layer_rc -via mcon -resistance 9.249146e-3
-  set_layer_rc -via via -resistance 4.5e-3
-  set_layer_rc -via via2 -resistance 3.368786e-3
-  set_layer_rc -via via3 -resistance 0.376635e-3
-  set_layer_rc -via via4 -resistance 0.00580e-3
-  set_wire_rc -signal -resistance 5.25e-04 -capacitance 1.756e-04
-  set_wire_rc -clock -layer met3
+  set_layer_rc -via via4 -resistance 0.38e-3
+  set estimates {
+    slow {
+      met1 {1.7741e-04 1.6654e-03} met2 {1.7148e-04 1.6669e-03}
+      met3 {1.8111e-04 2.3173e-04} met4 {2.0098e-04 2.3276e-04}
+      mcon 9.3843e-03 via 4.8740e-03 via2 3.6298e-03 via3 3.2537e-03
+      signal {1.5219e-03 1.9929e-04} clock {6.5095e-04 1.8984e-04}
+    }
+    typical {
+      met1 {1.7002e-04 1.2382e-03} met2 {1.5098e-04 1.2393e-03}
+      met3 {1.7479e-04 1.7052e-04} met4 {1.8159e-04 1.7129e-04}
+      mcon 9.3627e-03 via 4.7781e-03 via2 3.5730e-03 via3 3.2932e-03
+      signal {1.1887e-03 1.8723e-04} clock {5.4939e-04 1.7833e-04}
+    }
+    fast {
+      met1 {1.5150e-04 9.3710e-04} met2 {1.3534e-04 9.3795e-04}
+      met3 {1.5675e-04 1.2670e-04} met4 {1.6400e-04 1.2728e-04}
+      mcon 9.3474e-03 via 4.7105e-03 via2 3.5327e-03 via3 3.3208e-03
+      signal {9.5375e-04 1.6732e-04} clock {4.7717e-04 1.6073e-04}
+    }
+  }
+  foreach corner [expr {[info exists ::corners] ? $::corners : "slow"}] {
+    set scope [expr {[info exists ::corners] ? [list -corner $corner] : {}}]
+    set values [dict get $estimates $corner]
+    foreach layer {met1 met2 met3 met4} {
+      lassign [dict get $values $layer] capacitance resistance
+      set_layer_rc {*}$scope -layer $layer -capacitance $capacitance -resistance $resistance
+    }
+    foreach via {mcon via via2 via3} {
+      set_layer_rc {*}$scope -via $via -resistance [dict get $values $via]
+    }
+    foreach class {signal clock} {
+      lassign [dict get $values $class] resistance capacitance
+      set_wire_rc {*}$scope -$class -resistance $resistance -capacitance $capacitance
+    }
+  }
 
   # ROUTING LAYERS
   # Signals stay on met1 to met4, so met5 is left to the power grid. The
