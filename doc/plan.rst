@@ -37,8 +37,8 @@ Units
        one-hot picks, served mask updated in one cycle
    * - ``evr_extract_crossbar``
      - core
-     - per slot, a one-hot select register and a 40-input AND-OR selection
-       of a 16-bit mask, registered with the pick's vector index
+     - per slot, a one-hot select register, its vector index and a 40:1
+       selection of a 16-bit mask, registered
    * - ``evr_packer``
      - core
      - time-high word, row header and vector words, at most four a cycle;
@@ -247,10 +247,13 @@ The revision keeps every cycle count, the skid and the stall response, and
 changes only where the logic and the registers stand:
 
 * The encoder hands out one-hot picks. The crossbar registers them without
-  reset beside the encoder, selects each mask bit by a 40-input AND-OR in the
-  next cycle and encodes the vector index there too, so that the encoding
-  and the wire to the multiplexers leave the loop's cycle. The select
-  registers are used only under ``select_valid``, which is reset.
+  reset beside the encoder and encodes the vector index from them in the next
+  cycle, ahead of the 40:1 multiplexers, so that the encoding and the wire to
+  the multiplexers leave the encoder's cycle. The select registers are used
+  only under ``select_valid``, which is reset. A 40-input AND-OR on the
+  one-hot select, without the encoding, took all 40 select wires to each of
+  a slot's 16 mask bits, and the first global route of the crossbar
+  overflowed (runs/encoder_revision.rst).
 * Each of the ten 4-vector blocks of the encoder's source takes its own copy
   of the busy flag, and each block's four occupancy bits their own copy of
   the skid-empty flag, so that no select net needs a buffer tree.

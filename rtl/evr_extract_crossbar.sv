@@ -54,17 +54,20 @@ module evr_extract_crossbar
   end
 
   // MASK REGISTERS
+  // The one-hot select is encoded before the multiplexers. Used directly as an
+  // AND-OR, it took all 40 select wires to each of a slot's 16 mask bits, and
+  // the crossbar's first global route overflowed.
   logic [SLOTS-1:0][15:0] selected;
   logic [SLOTS-1:0][5:0]  select_vector;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      for (int b = 0; b < 16; b++)
-        selected[s][b] = |(column[b] & select_hit[s]);
       select_vector[s] = '0;
       for (int i = 0; i < VECTORS; i++)
         if (select_hit[s][i])
           select_vector[s] = select_vector[s] | 6'(i);
+      for (int b = 0; b < 16; b++)
+        selected[s][b] = column[b][select_vector[s]];
     end
   end
 

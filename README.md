@@ -72,6 +72,8 @@ Other targets:
 | `make bench` | the bench on the RTL through the sign-off |
 | `make model` | the two Murphi models (outside CI) |
 | `make fourstate` | the four-state reset simulation in Icarus |
+| `make latency-check` | the workload on two copies of the RTL whose words reach the FIFO one and two stages late: the first must pass, the second must meet the latency check's error |
+| `make sequencer-equivalence` | proves the revised stall and request logic equal to the frozen sequencer's (Yosys `equiv_*`), so the sequencer model's results hold |
 | `make scan` / `cts` / `global-route` / `route` / `eco` / `finish` / `gds` | the back end to `6_final.odb` and `6_final.gds` |
 | `make check-clocks` / `check-scan` / `check-floorplan` | clock skew and insertion at every corner, Gray-bus skew; scan chains and shift simulation; floorplan and scan targets |
 | `make handoff` | the hand-off views: GDS, LEF with pin antenna data, Liberty per mode and corner, netlists, DEF, SPEF per corner, SDC per mode, and their checks (`make check-handoff`; `doc/handoff.rst`) |
