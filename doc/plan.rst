@@ -90,7 +90,8 @@ RTL freeze
 The RTL was first frozen at commit 2ef5425 and held through run B12.
 From there an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
-The encoder loop and stall revision below is such a change.
+The encoder loop and stall revision below is such a change, and the RTL is
+frozen again at commit 24929fc with it.
 
 At freeze the 46% starting utilization gives a core of 3,695.18 x 1,691.84 um
 and a die of 3,715.42 x 1,713.60 um, with the core 10.12 um in from the west

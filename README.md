@@ -10,7 +10,9 @@ Routed layout of run B12 after the ECO and its touch passes, with fill, streamed
 
 ## Status
 
-The design is **not signed off**. RTL, bench, models, constraints, the whole flow to GDS and the hand-off views are in, and the RTL is frozen at commit 2ef5425 (die 3,715.42 x 1,713.60 um). **Release 1.0** is the build of commit 1a658e6, made by run B6 (runs/backend_sixth_pass.rst), whose whole `signoff run` said SIGNOFF FAIL with 24 checks passing.
+The design is **not signed off**. RTL, bench, models, constraints, the whole flow to GDS and the hand-off views are in. The RTL was revised after run B12 at the causes of its setup misses (commits d3cdbe0 and 24929fc; runs/encoder_revision.rst and the plan's "Encoder loop and stall"): one-hot picks into select registers without reset beside the encoder, select copies per encoder block, the flags' OR as kept NOR2/NAND2 levels with the occupancy register beside the encoder, the stall and request decisions chosen last by the held count (proven equal to the frozen logic), and the timestamp's Gray decode in kept levels. Its bench (12 of 12 runs, with a new cadence and stall check), coverage (99.9% lines, 99.4% branches) and mutants (29 of 30, 19 of 20) pass on commit 24929fc. The flow's parasitic estimates are now fitted per corner to the kit's extraction (`flow/fit_layer_rc.tcl`, the plan's "Parasitic estimates"). The die stays 3,715.42 x 1,713.60 um. **Release 1.0** is the build of commit 1a658e6, made by run B6 (runs/backend_sixth_pass.rst), whose whole `signoff run` said SIGNOFF FAIL with 24 checks passing.
+
+A clean `make signoff` of commit 24929fc (run B13, runs/backend_thirteenth_pass.rst) is the revision's first routed run; the table below still gives B12's figures until it is recorded.
 
 The best routed database is run B12's (flow of commit 335c2ef, runs/backend_twelfth_pass.rst). The routed stage goes through an ECO on its own extraction (`make eco`: repairs, repeaters, hold buffers beside their loads, the core reset's branch drivers, diodes and a route of every net, `flow/eco.tcl` and `flow/eco_route.tcl`), then through touch passes on the ECO's own extraction (slew, capacitance and func_low setup at ss, setup sizing in func_high at ss, hold at ff in scan shift and func_high) and a second route of every net. `make signoff` on that database in a clone says **SIGNOFF OPEN**: 25 checks pass, routing, DRC, LVS and clocks among them, and the project's own checks pass. Three checks stay open in `signoff/pending`, each after at least three attempts: setup at ss in func_high (-0.870 ns on channel 0's encoder into the crossbar selects), 205 antenna nets, and 125 pins over 1 ns slew at ss (worst 1.126 ns; run B11, without the func_high sizing, had 105). B11 and B12 started from B10's ECO database, with the stages up to it copied from B10's build (runs/backend_eleventh_pass.rst); `make` from a clean checkout runs them all. The table gives B12's figures where B12 measured them and B6's elsewhere. The history of the runs is in runs/runs.rst.
 
