@@ -114,8 +114,32 @@ proc gap_sinks {sinks gap index} {
 proc field_cells {half} {
   set size [expr {[info exists ::env(CLOCK_FIELD_TAP_SINKS)] ? $::env(CLOCK_FIELD_TAP_SINKS) : 0}]
   if {$size <= 0} { return [split_sinks $half 3 1] }
+  set columns [gap_sinks $half 100 1]
+
+  # Small columns join their nearer neighbour along x. A tap with one or two
+  # registers gets no tree level below it, and in run B14 the lone
+  # write_data[31] register of channel 0's bank 3 was clocked 0.7 ns ahead of
+  # the rest (core_clk skew 0.875 ns at ss).
+  while {[llength $columns] > 1} {
+    set small -1
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+      if {2 * [llength [lindex $columns $index]] >= $size} continue
+      if {$small < 0 || [llength [lindex $columns $index]] < [llength [lindex $columns $small]]} { set small $index }
+    }
+    if {$small < 0} break
+    set column [lindex $columns $small]
+    set left_gap Inf
+    set right_gap Inf
+    if {$small > 0} { set left_gap [expr {[lindex $column 0 1] - [lindex $columns [expr {$small - 1}] end 1]}] }
+    if {$small < [llength $columns] - 1} { set right_gap [expr {[lindex $columns [expr {$small + 1}] 0 1] - [lindex $column end 1]}] }
+    set other [expr {$left_gap <= $right_gap ? $small - 1 : $small + 1}]
+    set first [expr {min($small, $other)}]
+    set merged [concat [lindex $columns $first] [lindex $columns [expr {$first + 1}]]]
+    set columns [lreplace $columns $first [expr {$first + 1}] $merged]
+  }
+
   set cells {}
-  foreach column [gap_sinks $half 100 1] {
+  foreach column $columns {
     lappend cells {*}[split_sinks $column [expr {max(1, round([llength $column] / double($size)))}] 2]
   }
   return $cells
