@@ -197,8 +197,9 @@ requirement is missed, and low where a figure of the plan was wrong.
      - No length limit for the whole design. Jumpers on the final global
        routes and diodes on the flagged nets; a length only on a flagged net,
        from its own sink gate area.
-     - Antenna count and setup at ss of the run that adds the jumpers
-       (runs/)
+     - Run B14, with no length limit: 167 antenna nets and setup -0.168 ns
+       at ss (runs/backend_thirteenth_pass.rst). Jumpers are not yet in the
+       flow, so the run that adds them is still to come
    * - 15
      - The diode round after detailed routing and an incremental ECO both
        route a few nets among kept wires, which failed in B9 (1,649
@@ -209,8 +210,10 @@ requirement is missed, and low where a figure of the plan was wrong.
      - The cause of the pin-access failures among kept wires is found first.
        Until then the route of every net stays, and its time is counted in
        the clean run.
-     - A route of the changed nets of one ECO on a routed database, with its
-       violations per iteration (runs/)
+     - The route of the changed nets of B14's ECO among kept wires, with its
+       violations per iteration (runs/eco_route_changed_nets.rst): the kept
+       wires and pins were clean before it, and the router met as many
+       violations as in a route of every net
    * - 16
      - The flags' budget for the OR at the pins and its wire to a register
        beside the encoder was given as 4.4 ns for 0.9 mm. From the arr_clk
@@ -220,7 +223,8 @@ requirement is missed, and low where a figure of the plan was wrong.
      - medium
      - The plan states the budget for up to 1.5 mm, to be checked on the
        placed and routed input paths with propagated clocks.
-     - Input paths of the flag groups at ss in the run records
+     - Routed input paths of the flag groups at ss in B14: worst +0.611 ns,
+       2.83 ns from the pin to the register (runs/backend_thirteenth_pass.rst)
    * - 17
      - The latency check bounded the first vector word at the FIFO inputs at
        age 6. The write follows 2.5 cycles later (writer register, macro input
@@ -241,7 +245,8 @@ requirement is missed, and low where a figure of the plan was wrong.
      - The budget is stated at about 2.9 ns. The OR is written as kept NOR2
        and NAND2 levels (1.64 ns with the wire on the same trial), and the
        input paths are measured on the placed database.
-     - Input paths of the flag groups at ss in the run records
+     - Routed input paths of the flag groups at ss in B14: worst +0.611 ns
+       with 1.105 ns of setup (runs/backend_thirteenth_pass.rst)
    * - C2
      - The plan's floorplan text still put the occupancy register beside the
        pins with the whole cycle for its output, the sequencer's comment

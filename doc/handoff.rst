@@ -10,12 +10,12 @@ checks the abstract and the models, and lists the views in a manifest.
 ``make signoff`` builds them as part of the full run. None of the views is
 committed.
 
-The margins at the pins below come from run B6's views: the release run,
-``make signoff`` in a clean clone with the flow of commit 1a658e6, whose
-hand-off step built every view below from its final database in 267 s.
-The clock tree paths and the sizes come from run B3, the routed database of
-commit a806d23's flow. No run is signed off, and every figure that rests on
-the SRAMs' typical-only timing view is an estimate.
+The margins at the pins below come from run B14's views, the build of
+release 1.1: ``make signoff`` of commit 8b05550 in a clean clone with an
+empty build folder, whose hand-off step built every view below from its
+final database in 99 s. The clock tree paths and the sizes come from run B3,
+the routed database of commit a806d23's flow. No run is signed off, and every
+figure that rests on the SRAMs' typical-only timing view is an estimate.
 
 Views
 -----
@@ -307,7 +307,7 @@ model, and fails when a model is missing or cannot be read, or when a
 budgeted pin has no setup or no hold check. It reports negative margins
 without failing on them.
 
-.. list-table:: Worst margins at the pins, run B6 (not signed off; estimates)
+.. list-table:: Worst margins at the pins, run B14 (not signed off; estimates)
    :header-rows: 1
 
    * - mode
@@ -318,60 +318,60 @@ without failing on them.
      - at
    * - ``func_high``
      - slow
-     - -2.062
-     - ``arr0_flags[326]``
-     - 0.576
-     - ``arr0_flags[168]``
+     - 1.005
+     - ``arr1_flags[434]``
+     - 0.529
+     - ``arr0_seg_valid``
    * - ``func_high``
      - typical
-     - 0.211
-     - ``arr0_flags[326]``
-     - 0.222
-     - ``arr0_flags[168]``
+     - 2.989
+     - ``arr1_flags[376]``
+     - 0.248
+     - ``arr0_seg_valid``
    * - ``func_high``
      - fast
-     - 1.923
-     - ``arr0_flags[326]``
-     - 0.104
-     - ``arr0_flags[168]``
+     - 3.692
+     - ``arr1_flags[376]``
+     - 0.128
+     - ``arr0_seg_valid``
    * - ``func_low``
      - slow
-     - 2.626
-     - ``csi_data[58]``
-     - 0.576
-     - ``arr0_flags[168]``
+     - 2.667
+     - ``csi_data[57]``
+     - 0.529
+     - ``arr0_seg_valid``
    * - ``func_low``
      - typical
-     - 3.792
-     - ``csi_data[58]``
-     - 0.222
-     - ``arr0_flags[168]``
+     - 3.824
+     - ``csi_data[57]``
+     - 0.248
+     - ``arr0_seg_valid``
    * - ``func_low``
      - fast
-     - 4.251
-     - ``csi_data[58]``
-     - 0.104
-     - ``arr0_flags[168]``
+     - 4.281
+     - ``csi_data[57]``
+     - 0.128
+     - ``arr0_seg_valid``
    * - ``scan_shift``
      - slow
-     - 22.731
-     - ``scan_out[0]``
-     - -0.028
-     - ``scan_in[0]``
+     - 21.733
+     - ``scan_out[10]``
+     - 0.363
+     - ``csi_pull``
    * - ``scan_shift``
      - typical
-     - 25.284
-     - ``scan_out[0]``
-     - -0.108
-     - ``scan_in[0]``
+     - 24.965
+     - ``scan_out[10]``
+     - 0.177
+     - ``csi_pull``
    * - ``scan_shift``
      - fast
-     - 26.503
-     - ``scan_out[0]``
-     - -0.106
-     - ``scan_in[0]``
+     - 26.338
+     - ``scan_out[10]``
+     - 0.074
+     - ``csi_pull``
 
-.. list-table:: Worst margin of each interface over the nine models, run B6 (ns)
+.. list-table:: Worst margin of each interface over the nine models, run B14 (ns)
    :header-rows: 1
 
    * - interface
@@ -380,60 +380,55 @@ without failing on them.
      - hold
      - model
    * - array inputs
-     - -2.062
+     - 1.005
      - ``func_high``, slow
-     - 0.104
+     - 0.128
      - ``func_high``, fast
    * - array outputs
-     - 4.615
+     - 4.619
      - ``func_high``, slow
-     - 0.416
+     - 0.412
      - ``func_high``, fast
    * - ``csi_pull``
-     - 4.822
+     - 4.897
      - ``func_high``, slow
-     - 0.092
+     - 0.074
      - ``scan_shift``, fast
    * - ``csi_*`` outputs
-     - 2.626
+     - 2.667
      - ``func_high``, slow
-     - 0.497
+     - 0.434
      - ``func_high``, fast
    * - ring inputs
-     - 22.865
+     - 24.130
      - ``scan_shift``, slow
-     - 0.449
+     - 0.441
      - ``func_high``, fast
    * - ring outputs
-     - 26.393
+     - 25.583
      - ``scan_shift``, slow
-     - 0.562
+     - 0.959
      - ``scan_shift``, fast
    * - ``scan_in``
-     - 24.732
+     - 26.305
      - ``scan_shift``, slow
-     - -0.108
-     - ``scan_shift``, typical
+     - 0.107
+     - ``scan_shift``, fast
    * - ``scan_out``
-     - 22.731
+     - 21.733
      - ``scan_shift``, slow
-     - 0.911
+     - 1.073
      - ``scan_shift``, fast
 
-On run B6 the array inputs miss setup in high rate at the slow corner
-(-2.062 ns at ``arr0_flags[326]``; B4 -5.857 ns) and pass at the typical
-corner (+0.211 ns; B4 -1.745 ns). The flag groups beside their pins took
-the 16-input OR out of the worst paths. At the worst pin the net into the
-flag's input register was the worst slew of the final global routes (3.97 ns
-at ``u_channel0.u_sequencer.input_flags[326]_reg/D``, with a diode on the
-net), which the repair there left.
-Hold has margin at every pin of the functional models (at least 0.092 ns,
-``csi_pull`` in scan shift at the fast corner). In scan shift ``scan_in[0]``
-misses hold by 0.028 ns at the slow corner, 0.108 ns at the typical and
-0.106 ns at the fast (B4: +0.014 ns at the fast corner), against a 0 ns
-input budget. The LEF check passed on B6's views (1,431 signal pins, 1,431
-RTL port bits, 67 in the north order file, GDS compared). The check was
-seen to fail on a truncated model, on a file that is not Liberty and on
+On run B14 every pin of the nine models has setup and hold margin. The
+array inputs, which missed by 2.062 ns at the slow corner in B6, now pass
+with 1.005 ns at ``arr1_flags[434]``: the flag groups' OR stands beside
+the pins and its output goes to the occupancy register beside the encoder.
+The smallest hold margin is 0.074 ns at ``csi_pull`` in scan shift at the
+fast corner, and ``scan_in`` now holds 0.107 ns (B6: -0.108 ns at the
+typical corner). The LEF check passed on B14's views (1,431 signal pins,
+1,431 RTL port bits, 67 in the north order file, GDS compared). The check
+was seen to fail on a truncated model, on a file that is not Liberty and on
 missing models.
 
 What the views leave out

@@ -10,7 +10,11 @@ without the SRAMs. Records: ``trial_synthesis.rst`` for T1, T2 and P5,
 for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
 B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7, ``backend_eighth_pass.rst`` for B8,
 ``backend_ninth_pass.rst`` for B9, ``backend_tenth_pass.rst`` for B10, ``backend_eleventh_pass.rst`` for B11
-and ``backend_twelfth_pass.rst`` for B12.
+``backend_twelfth_pass.rst`` for B12 and ``backend_thirteenth_pass.rst``
+for B13 and B14. ``encoder_revision.rst`` records the RTL revision after
+B12, ``antenna_map_b12.rst`` maps B12's antenna nets and
+``eco_route_changed_nets.rst`` the route of one ECO's changed nets among
+kept wires.
 The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
 ``bench_mutant_98.rst``.
 
@@ -233,3 +237,21 @@ The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
      - 
      - 0 router violations after the touch route (iteration 26); DRC clean, LVS passes; 205 antenna nets
      - 261 cells touched, 350 diodes; 125 slew pins, no capacitance pin; cell area 753,380 um2 (sign-off figure)
+   * - B13
+     - 24929fc, clean clone, empty build folder
+     - back end and hand-off in one go (8,980 s and 97 s); the machine was replaced during the sign-off run, which left no figures
+     - -0.237 at placement; -0.037 after the tree; -0.867 on the final global routes; -0.816 routed (flow's extraction); -0.114 after the touch pass (flow's view)
+     - -55.7 on the final global routes; -44.9 routed
+     -
+     - 0
+     - 0 router violations after the touch route's 17 iterations
+     -
+   * - B14
+     - 8b05550 (RTL and flow of 24929fc), clean clone, empty build folder
+     - the whole make signoff in one go, 10,560 s: GDS, hand-off views, signoff run (SIGNOFF FAIL, 25 checks pass; fails: clocks; open: antenna, slack, electrical), check-scan, fourstate and check-floorplan pass, check-clocks fails (core_clk skew 0.875 ns at ss)
+     - B13's flow figures again; -0.168 routed (sign-off, func_high, ss; select_hit into the crossbar's mask, 6 endpoints); +0.145 in func_low
+     - -0.340 routed
+     - +0.034 (scan shift, ff, csi_pull); recovery and removal pass
+     - 0
+     - 0 router violations after the touch route's 17 iterations; DRC clean, LVS passes; 167 antenna nets
+     - 2,903 cells changed by the ECO, 737 by the touch passes, 952 diodes; 55 slew pins, 1 capacitance pin (SRAM dout1[10]); cell area 767,965 um2 (sign-off figure)
