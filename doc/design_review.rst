@@ -212,8 +212,8 @@ requirement is missed, and low where a figure of the plan was wrong.
        the clean run.
      - The route of the changed nets of B14's ECO among kept wires, with its
        violations per iteration (runs/eco_route_changed_nets.rst): the kept
-       wires and pins were clean before it, and the router met as many
-       violations as in a route of every net
+       wires and pins were clean before it, and it reached 0 violations
+       after 13 iterations (22 for every net); not yet in the flow
    * - 16
      - The flags' budget for the OR at the pins and its wire to a register
        beside the encoder was given as 4.4 ns for 0.9 mm. From the arr_clk

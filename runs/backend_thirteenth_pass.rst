@@ -283,6 +283,32 @@ ECO's diodes and route, and 167 after the touch pass's diodes and route;
 sign-off reads the same 167. The map of B12's nets (runs/antenna_map_b12.rst)
 holds for the rest: most are long met3 flag runs into the input registers.
 
+Trial of a second select copy
+-----------------------------
+
+After B14, a trial RTL gave each half of a slot's mask bits its own copy of
+the select registers and its own index encoding, so that an index bit
+drives about 160 multiplexer inputs instead of 320. The bench (12 of 12 runs)
+and coverage passed on it. It added 585 cells after synthesis (31,627
+against 31,042) and was judged on B14's flow to the first global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's view at ss, func_high
+     - B14
+     - trial
+   * - placement, after repair
+     - -0.237 ns, 7 endpoints
+     - -0.355 ns, 17 endpoints (worst in the sequencer's row count)
+   * - final global route
+     - -0.867 ns, TNS -55.7 ns
+     - -0.834 ns, TNS -45.6 ns
+
+The gain on the global routes was 0.033 ns at placement cost, short of what
+a routed run would need, so the trial did not land and the RTL stays at
+24929fc. Mutants, equivalence and gate-level runs were not run on it.
+
 What was not run
 ----------------
 
@@ -292,6 +318,7 @@ What was not run
   stage's antenna pins from 716 to 604: met1 and met2 pins fell from 190 to
   45, met3 stayed at about 510 (514 to 505). Its logs were lost with the
   machine, and the jumpers with diodes after them were not tried. The route of the changed nets alone is recorded
-  in runs/eco_route_changed_nets.rst and did not converge.
+  in runs/eco_route_changed_nets.rst: on a copy of B14's build it reached
+  0 violations after 13 iterations, but it is not yet the flow's form.
 * The SRAM read-data pin over its capacitance limit (B10 had the same pin
   class) had no attempt in this run.

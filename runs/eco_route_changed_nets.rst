@@ -65,7 +65,7 @@ run, each from the same database:
    * - changed nets, guides on every net (the flow's ``changed`` form)
      - 3
      - 64,491
-     - stopped in iteration 1
+     - stopped in iteration 1 (run to its end below on 6 threads)
    * - changed nets, guides taken off every kept net
      - 3
      - 71,110
@@ -93,28 +93,38 @@ the nets among fixed wires, the router's first iterations lay them as
 densely as they lay every net in a full route, and the violations then have
 to be cleared against wires that only later iterations may rip up.
 
-Diagnosis
----------
-
-The failure is not in the access points of the kept pins and not in the
-kept wires: both were clean before the route. It lies in the router's
-iterations on 7,142 changed nets spread over the whole block, 17% of the
-signal nets. Why the router clears their violations against kept wires more
-slowly than in a route of every net was not found. The form stays off
-(``ECO_ROUTE_SCOPE = all``), and the route of every net keeps its time in
-the clean run.
-
-What follows from it is to make the ECO smaller before its route, so that
-the changed form has few nets to lay and can be tried again. In B14 the
-setup pass changed 1,445 cells and the diodes added 681 more. The setup
-sizing belongs in the RTL (the crossbar's index fan-out, see
-runs/backend_thirteenth_pass.rst), and most diodes in the placement of the
-flag input registers (runs/antenna_map_b12.rst).
-
 Full run of the changed form
 ----------------------------
 
-The flow's changed form was started once more on 6 threads, to record its
-violations per iteration as far as the session allowed:
+The flow's changed form (``ECO_ROUTE_SCOPE = changed``, guides on every
+net) was then run to its end on 6 threads from the same database. It
+reached 0 violations after 13 iterations, in 50.5 minutes of detailed
+routing:
 
-ITERATIONS
+.. code-block:: text
+
+   changed nets    64491 26848 23673 9568 4242 2163 1274 724 510 377 57 29 0
+   every net       71261 41574 38324 12252 4845 2606 1877 1167 793 606 270
+                   89 56 18 13 13 2 2 2 1 1 0   (B14's ECO route, 12 threads)
+
+   eco route: round 1, 0 violations
+   [INFO ANT-0002] Found 165 net violations.
+
+The flow's antenna check then read 165 nets, against 270 after B14's route
+of every net, since the kept wires keep the diodes' earlier effect.
+
+Diagnosis
+---------
+
+On this ECO the changed form works: the kept wires and pins were clean
+before the route, no pin lost its access points, and the route converged
+in 13 iterations against 22 for every net. The early iterations meet as
+many violations as a route of every net because 17% of the signal nets,
+spread over the whole block, are laid among fixed wires, and they clear
+from iteration 3 on, when the router may rip up kept wires beside a marker.
+The earlier failures (B9, B11) ran on older router settings and ECOs, and
+were stopped after 4 to 20 iterations. This trial ran on a copy of the
+build, outside ``make``: the flow still routes every net by default
+(``ECO_ROUTE_SCOPE = all``). The next clean run can take the changed form
+for the ECO's route and the touch route, after its timing on the kept wires
+has been read, which this trial did not do.

@@ -22,7 +22,7 @@ Open, worst first (each in `signoff/pending` with its figure, cause and attempts
 - 167 antenna nets, most of them long met3 flag runs from the south pins into the input registers;
 - 55 pins over 1 ns of slew at ss (worst 1.071 ns) and one SRAM read data pin over its capacitance limit (29.13 fF against 27.56 fF);
 - core_clk: one SRAM-field register on a tap of its own, clocked 0.7 ns early (skew 0.875 ns at ss, port-register arrival 0.759 ns from the mean). The trunk is fixed after the release (commit 772211e: skew at the tree stage 0.855 to 0.384 ns at ss, placement estimates); that flow has not been routed;
-- the ECO still routes every net: a route of the changed nets among kept wires does not converge (runs/eco_route_changed_nets.rst);
+- the ECO still routes every net by default; a route of only the changed nets of B14's ECO among kept wires reached 0 violations after 13 iterations on a copy of the build (runs/eco_route_changed_nets.rst), and is not yet in the flow;
 - mutants 30 and 100 of the present draw survive, the same faults as 7 and 98 of the earlier one (runs/bench_mutant_7.rst, runs/bench_mutant_98.rst).
 
 The table gives B14's figures (build of commit 8b05550) unless it names another run.
