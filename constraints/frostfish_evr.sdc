@@ -263,15 +263,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [first_stage u_settings_bri
 
 # Settings bridge: each side's reset clears the other side's catcher at once,
 # so that a short pulse is never missed; its release is synchronized there.
-# Only the catchers' reset pins are reached from the other side's clock.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_settings_bridge.*/RESET_B]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_settings_bridge.*/RESET_B]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $ring_domain] -to [get_pins u_settings_bridge.*/RESET_B]
-set_false_path -hold -from [get_clocks $ring_domain] -to [get_pins u_settings_bridge.*/RESET_B]
+# The ring side's catcher is cleared from the core side and the core side's
+# from the ring side. Every other reset pin of the bridge is driven from its
+# own clock and keeps its recovery and removal checks.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_settings_bridge.u_a_catch.stage*/RESET_B]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_settings_bridge.u_a_catch.stage*/RESET_B]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $ring_domain] -to [get_pins u_settings_bridge.u_b_catch.stage*/RESET_B]
+set_false_path -hold -from [get_clocks $ring_domain] -to [get_pins u_settings_bridge.u_b_catch.stage*/RESET_B]
 
 # FIFO write side: read beat count in Gray code, link to core, one step per
-# link cycle at most.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $link_domain] -to [first_stage u_channel*.u_fifo.u_writer.u_beat_sync]
+# link cycle at most. The 2 ns bound holds the bits within the 2 ns Gray-bus
+# skew target.
+set_max_delay 2.0 -ignore_clock_latency -from [get_clocks $link_domain] -to [first_stage u_channel*.u_fifo.u_writer.u_beat_sync]
 set_false_path -hold -from [get_clocks $link_domain] -to [first_stage u_channel*.u_fifo.u_writer.u_beat_sync]
 
 # FIFO write side: commit acknowledge toggle, link to core.
@@ -293,8 +296,10 @@ set_false_path -hold -from [get_clocks $link_domain] -to [first_stage u_channel*
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [first_stage u_channel*.u_fifo.u_bridge.u_b_sync]
 set_false_path -hold -from [get_clocks core_clk] -to [first_stage u_channel*.u_fifo.u_bridge.u_b_sync]
 
-# FIFO bridge: each side's reset clears the other side's catcher at once.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $link_domain] -to [get_pins u_channel*.u_fifo.u_bridge.*/RESET_B]
-set_false_path -hold -from [get_clocks $link_domain] -to [get_pins u_channel*.u_fifo.u_bridge.*/RESET_B]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_channel*.u_fifo.u_bridge.*/RESET_B]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_channel*.u_fifo.u_bridge.*/RESET_B]
+# FIFO bridge: each side's reset clears the other side's catcher at once. The
+# core side's catcher is cleared from the link side and the link side's from
+# the core side.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $link_domain] -to [get_pins u_channel*.u_fifo.u_bridge.u_a_catch.stage*/RESET_B]
+set_false_path -hold -from [get_clocks $link_domain] -to [get_pins u_channel*.u_fifo.u_bridge.u_a_catch.stage*/RESET_B]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_channel*.u_fifo.u_bridge.u_b_catch.stage*/RESET_B]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_channel*.u_fifo.u_bridge.u_b_catch.stage*/RESET_B]

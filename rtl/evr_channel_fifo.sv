@@ -11,6 +11,7 @@ module evr_channel_fifo
   input  logic             row_discard,
   output logic             space_ok,
   output logic             restart,
+  output logic             row_written,
 
   input  logic             link_clk,
   input  logic             link_rst_n,
@@ -53,6 +54,7 @@ module evr_channel_fifo
     .row_discard   (row_discard),
     .space_ok      (space_ok),
     .restart       (restart),
+    .row_written   (row_written),
     .bank_select_n (write_select_n),
     .bank_address  (write_address),
     .bank_data     (write_data),

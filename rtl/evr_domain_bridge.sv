@@ -8,6 +8,8 @@ module evr_domain_bridge (
   output logic b_live
 );
 
+  logic a_open;         // live before its output register
+  logic b_open;
   logic a_catch;        // B out of reset, caught in a_clk
   logic b_catch;        // A out of reset, caught in b_clk
   logic a_running;
@@ -70,21 +72,21 @@ module evr_domain_bridge (
   // other side has seen ready low.
   always_ff @(posedge a_clk or negedge a_hold_n) begin
     if (!a_hold_n) begin
-      a_live   <= 1'b0;
+      a_open   <= 1'b0;
       a_ready  <= 1'b0;
       a_settle <= 1'b0;
       a_echo   <= 1'b0;
     end else begin
       a_settle <= !a_live;
       a_echo   <= a_sees_ready;
-      if (!a_running || (a_live && !a_sees_ready)) begin
-        a_live  <= 1'b0;
+      if (!a_running || (a_open && !a_sees_ready)) begin
+        a_open  <= 1'b0;
         a_ready <= 1'b0;
       end else begin
         if (!a_ready && !a_sees_echo && a_settle)
           a_ready <= 1'b1;
-        if (a_ready && a_sees_ready && a_sees_echo && !a_live)
-          a_live <= 1'b1;
+        if (a_ready && a_sees_ready && a_sees_echo && !a_open)
+          a_open <= 1'b1;
       end
     end
   end
@@ -92,23 +94,41 @@ module evr_domain_bridge (
   // SIDE B
   always_ff @(posedge b_clk or negedge b_hold_n) begin
     if (!b_hold_n) begin
-      b_live   <= 1'b0;
+      b_open   <= 1'b0;
       b_ready  <= 1'b0;
       b_settle <= 1'b0;
       b_echo   <= 1'b0;
     end else begin
       b_settle <= !b_live;
       b_echo   <= b_sees_ready;
-      if (!b_running || (b_live && !b_sees_ready)) begin
-        b_live  <= 1'b0;
+      if (!b_running || (b_open && !b_sees_ready)) begin
+        b_open  <= 1'b0;
         b_ready <= 1'b0;
       end else begin
         if (!b_ready && !b_sees_echo && b_settle)
           b_ready <= 1'b1;
-        if (b_ready && b_sees_ready && b_sees_echo && !b_live)
-          b_live <= 1'b1;
+        if (b_ready && b_sees_ready && b_sees_echo && !b_open)
+          b_open <= 1'b1;
       end
     end
+  end
+
+  // LIVE OUTPUTS
+  // The other side's reset clears the open flags at any time in the cycle, and
+  // several registers of each side take live as data. One register per side,
+  // reset only by its own side, gives all of them the same decision.
+  always_ff @(posedge a_clk or negedge a_rst_n) begin
+    if (!a_rst_n)
+      a_live <= 1'b0;
+    else
+      a_live <= a_open;
+  end
+
+  always_ff @(posedge b_clk or negedge b_rst_n) begin
+    if (!b_rst_n)
+      b_live <= 1'b0;
+    else
+      b_live <= b_open;
   end
 
 endmodule

@@ -13,6 +13,7 @@ module evr_fifo_writer
   input  logic                        row_discard,
   output logic                        space_ok,
   output logic                        restart,
+  output logic                        row_written,    // row_commit of a row that reaches the FIFO
 
   output logic [BANKS-1:0]            bank_select_n,
   output logic [BANKS-1:0][8:0]       bank_address,
@@ -78,6 +79,7 @@ module evr_fifo_writer
   assign accept_start = row_start && live && !restart_pending && !restart;
   assign row_writing  = live && (row_state == ROW_WRITE || (row_start && accept_start));
   assign row_ends     = row_commit || row_discard;
+  assign row_written  = row_writing && row_commit;
 
   always_comb begin
     word_count = '0;
@@ -175,11 +177,13 @@ module evr_fifo_writer
   end
 
   // SPACE
+  // Rows are dropped while the link side is not live, so the channel keeps
+  // scanning then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       space_ok <= 1'b0;
     else
-      space_ok <= live && (used <= POINTER_BITS'(FIFO_WORDS - SPACE_MARGIN));
+      space_ok <= !live || (used <= POINTER_BITS'(FIFO_WORDS - SPACE_MARGIN));
   end
 
 `ifndef SYNTHESIS

@@ -19,6 +19,7 @@ module evr_packer
   input  logic [SLOTS-1:0][15:0] mask,
   // FIFO
   input  logic                   restart,
+  input  logic                   row_written,    // the commit of the row before reached the FIFO
   output logic [3:0]             word_valid,
   output logic [3:0][31:0]       word_data,
   output logic                   row_start,
@@ -63,19 +64,28 @@ module evr_packer
   assign row_end      = end_stage[1];
 
   // ROW STATE
-  logic        last_valid;         // a row committed since the FIFO restarted
+  // The FIFO writer alone decides whether a committed row is written, and
+  // reports it in the cycle after the commit. That cycle may be the next row's
+  // header cycle, so the report is also taken straight into its words.
+  logic        last_valid;         // a row written since the FIFO restarted
   logic [15:0] last_high;
   logic [15:0] row_high;
-  logic        row_fresh;          // row started after the last FIFO restart
   logic        row_vectors;
   logic        frame_pending;
+  logic        written_valid;
+  logic [15:0] written_high;
+  logic        written_pending;
   logic        need_high;
   logic        frame_mark;
   logic        any_vector;
   logic        commit;
 
-  assign need_high  = restart | ~last_valid | (record_time[31:16] != last_high);
-  assign frame_mark = frame_pending | (record_row == 9'd0);
+  assign written_valid   = last_valid | row_written;
+  assign written_high    = row_written ? row_high : last_high;
+  assign written_pending = frame_pending & ~row_written;
+
+  assign need_high  = restart | ~written_valid | (record_time[31:16] != written_high);
+  assign frame_mark = written_pending | (record_row == 9'd0);
   assign any_vector = row_vectors | (|mask_valid);
   assign commit     = row_end & any_vector;
 
@@ -84,30 +94,25 @@ module evr_packer
       last_valid    <= 1'b0;
       last_high     <= '0;
       row_high      <= '0;
-      row_fresh     <= 1'b0;
       row_vectors   <= 1'b0;
       frame_pending <= 1'b0;
     end else begin
       if (header_cycle) begin
         row_high      <= record_time[31:16];
-        row_fresh     <= ~restart;
         row_vectors   <= 1'b0;
         frame_pending <= frame_mark;
       end else begin
-        if (restart)
-          row_fresh <= 1'b0;
         if (|mask_valid)
           row_vectors <= 1'b1;
+        if (row_written)
+          frame_pending <= 1'b0;
       end
 
-      // A row that began before a restart may not reach the FIFO, so its commit
-      // leaves the time-high state cleared.
-      if (commit) begin
-        last_valid    <= row_fresh & ~restart;
-        last_high     <= row_high;
-        frame_pending <= 1'b0;
-      end else if (restart) begin
+      if (restart) begin
         last_valid <= 1'b0;
+      end else if (row_written) begin
+        last_valid <= 1'b1;
+        last_high  <= row_high;
       end
     end
   end

@@ -32,6 +32,8 @@ module evr_ring_node (
   localparam logic [3:0] REG_IDENT     = 4'd4;
 
   logic [1:0]  position;                      // byte of the packet on ring_in
+  logic        taken;                         // command byte of this packet seen out of reset
+  logic        passing;                       // byte of a taken packet on ring_in
   logic [7:0]  command;                       // byte 0
   logic [7:0]  data_low;                      // byte 1
   logic [7:0]  read_high;                     // byte 2 of a read reply
@@ -55,28 +57,34 @@ module evr_ring_node (
   logic        load_acknowledge_sync;
 
   // PACKET FRAMING
-  // A gap ends the packet, so the next valid byte is always a command byte.
+  // A gap ends the packet. The byte count has no reset, so that it keeps the
+  // framing of packets that run on across ring_rst_n, and a gap clears it
+  // after power-up. A packet is taken only if its command byte arrived out of
+  // reset: the rest of a packet cut by the reset is neither used nor passed.
+  always_ff @(posedge clk) begin
+    if (!ring_in_valid || position == 2'd2)
+      position <= 2'd0;
+    else
+      position <= position + 2'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position <= 2'd0;
+      taken    <= 1'b0;
       command  <= 8'h00;
       data_low <= 8'h00;
     end else begin
-      if (!ring_in_valid)
-        position <= 2'd0;
-      else if (position == 2'd2)
-        position <= 2'd0;
-      else
-        position <= position + 2'd1;
-
-      if (ring_in_valid && position == 2'd0)
+      if (ring_in_valid && position == 2'd0) begin
+        taken   <= 1'b1;
         command <= ring_in_data;
+      end
       if (ring_in_valid && position == 2'd1)
         data_low <= ring_in_data;
     end
   end
 
-  assign addressed  = command[6:4] == NODE_ADDRESS;
+  assign passing    = ring_in_valid && (position == 2'd0 || taken);
+  assign addressed  = taken && command[6:4] == NODE_ADDRESS;
   assign reading    = addressed && command[7];
   assign writing    = ring_in_valid && position == 2'd2 && addressed && !command[7];
   assign write_data = {ring_in_data, data_low};
@@ -102,9 +110,9 @@ module evr_ring_node (
       ring_out_data  <= 8'h00;
       read_high      <= 8'h00;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= passing;
 
-      if (!ring_in_valid)
+      if (!passing)
         ring_out_data <= 8'h00;
       else if (reading && position == 2'd1)
         ring_out_data <= read_data[7:0];

@@ -31,6 +31,7 @@ module evr_row_channel
 
   logic                   space_ok;
   logic                   restart;
+  logic                   row_written;
   logic                   encoder_busy;
   logic                   load;
   logic [VECTORS-1:0]     head_occupancy;
@@ -121,6 +122,7 @@ module evr_row_channel
     .mask_vector   (mask_vector),
     .mask          (mask),
     .restart       (restart),
+    .row_written   (row_written),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .row_start     (row_start),
@@ -138,6 +140,7 @@ module evr_row_channel
     .row_discard (row_discard),
     .space_ok    (space_ok),
     .restart     (restart),
+    .row_written (row_written),
     .link_clk    (link_clk),
     .link_rst_n  (link_rst_n),
     .beat_read   (beat_read),

@@ -124,30 +124,39 @@ foreach clock {core_clk link_clk} {
     $clock $insertion $start_name $insertion_limit $latest_late $source($clock)]
 }
 
-# GRAY BUS
-# Each bit of the timestamp's Gray count arrives at the first stage of its
-# synchronizer, early and late, and is taken there at that stage's own clock
-# arrival. The spread over the 32 bits, the latest against the earliest, is
-# the bus's skew.
-set ref_domain [expr {$mode eq "scan_shift" ? "scan_clk" : "ref_clk"}]
-set bits {}
-foreach data [get_pins u_timestamp.u_gray_sync.stage*/D] {
-  set late [arrival $data $ref_domain max data]
-  if {$late eq ""} continue
-  set early [arrival $data $ref_domain min data]
-  set clock_pin [get_pins -of_objects [get_cells -of_objects $data] -filter "direction == input && name == CLK"]
-  set capture_early [arrival $clock_pin core_clk min clock]
-  set capture_late [arrival $clock_pin core_clk max clock]
-  lappend bits [list [get_full_name $data] [expr {$early - $capture_late}] [expr {$late - $capture_early}]]
-}
-if {[llength $bits] != 32} {
-  judge 0 "Gray bus: [llength $bits] first stages reached from $ref_domain, 32 expected"
-} else {
+# GRAY BUSES
+# Each bit of a Gray count arrives at the first stage of its synchronizer,
+# early and late, and is taken there at that stage's own core_clk arrival.
+# The spread over the bus, the latest against the earliest, is its skew. The
+# buses are the timestamp's microsecond count and each channel's read beat
+# count.
+proc gray_bus {name pattern source width} {
+  set bits {}
+  foreach data [get_pins $pattern] {
+    set late [arrival $data $source max data]
+    if {$late eq ""} continue
+    set early [arrival $data $source min data]
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $data] -filter "direction == input && name == CLK"]
+    set capture_early [arrival $clock_pin core_clk min clock]
+    set capture_late [arrival $clock_pin core_clk max clock]
+    lappend bits [list [get_full_name $data] [expr {$early - $capture_late}] [expr {$late - $capture_early}]]
+  }
+  if {[llength $bits] != $width} {
+    judge 0 "$name Gray bus: [llength $bits] first stages reached from $source, $width expected"
+    return
+  }
   set early [lindex [lsort -real -index 1 $bits] 0]
   set late [lindex [lsort -real -index 2 $bits] end]
-  set gray_skew [expr {[lindex $late 2] - [lindex $early 1]}]
-  puts $report [format "Gray bus: earliest %s %.3f, latest %s %.3f ns" [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 2]]
-  judge [expr {$gray_skew <= $gray_limit}] [format "timestamp Gray bus skew %.3f ns, at most %.3f" $gray_skew $gray_limit]
+  set skew [expr {[lindex $late 2] - [lindex $early 1]}]
+  puts $::report [format "%s Gray bus: earliest %s %.3f, latest %s %.3f ns" $name [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 2]]
+  judge [expr {$skew <= $::gray_limit}] [format "%s Gray bus skew %.3f ns, at most %.3f" $name $skew $::gray_limit]
+}
+
+set ref_domain [expr {$mode eq "scan_shift" ? "scan_clk" : "ref_clk"}]
+set link_domain [expr {$mode eq "scan_shift" ? "scan_clk" : "link_clk"}]
+gray_bus timestamp u_timestamp.u_gray_sync.stage*/D $ref_domain 32
+foreach channel {0 1} {
+  gray_bus "channel $channel beat count" u_channel$channel.u_fifo.u_writer.u_beat_sync.stage*/D $link_domain 11
 }
 close $report
 
