@@ -183,6 +183,12 @@ proc first_stage {sync} {
   return [get_pins $sync.stage*/D]
 }
 
+# Reset pins of a bridge's catcher on side a or b. Synthesis names the last
+# stage after the catcher's output.
+proc catcher {bridge side} {
+  return [get_pins [list $bridge.u_${side}_catch.stage*/RESET_B $bridge.${side}_catch_reg/RESET_B]]
+}
+
 # In scan shift the test muxes hand the ref domain scan_clk too. The
 # multiplexer's own flops stay on the raw fast_clk and ref_clk pins in every
 # mode.
@@ -266,10 +272,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [first_stage u_settings_bri
 # The ring side's catcher is cleared from the core side and the core side's
 # from the ring side. Every other reset pin of the bridge is driven from its
 # own clock and keeps its recovery and removal checks.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_settings_bridge.u_a_catch.stage*/RESET_B]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_settings_bridge.u_a_catch.stage*/RESET_B]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $ring_domain] -to [get_pins u_settings_bridge.u_b_catch.stage*/RESET_B]
-set_false_path -hold -from [get_clocks $ring_domain] -to [get_pins u_settings_bridge.u_b_catch.stage*/RESET_B]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [catcher u_settings_bridge a]
+set_false_path -hold -from [get_clocks core_clk] -to [catcher u_settings_bridge a]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $ring_domain] -to [catcher u_settings_bridge b]
+set_false_path -hold -from [get_clocks $ring_domain] -to [catcher u_settings_bridge b]
 
 # FIFO write side: read beat count in Gray code, link to core, one step per
 # link cycle at most. The 2 ns bound holds the bits within the 2 ns Gray-bus
@@ -299,7 +305,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [first_stage u_channel*.u_f
 # FIFO bridge: each side's reset clears the other side's catcher at once. The
 # core side's catcher is cleared from the link side and the link side's from
 # the core side.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $link_domain] -to [get_pins u_channel*.u_fifo.u_bridge.u_a_catch.stage*/RESET_B]
-set_false_path -hold -from [get_clocks $link_domain] -to [get_pins u_channel*.u_fifo.u_bridge.u_a_catch.stage*/RESET_B]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins u_channel*.u_fifo.u_bridge.u_b_catch.stage*/RESET_B]
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_channel*.u_fifo.u_bridge.u_b_catch.stage*/RESET_B]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $link_domain] -to [catcher u_channel*.u_fifo.u_bridge a]
+set_false_path -hold -from [get_clocks $link_domain] -to [catcher u_channel*.u_fifo.u_bridge a]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [catcher u_channel*.u_fifo.u_bridge b]
+set_false_path -hold -from [get_clocks core_clk] -to [catcher u_channel*.u_fifo.u_bridge b]
