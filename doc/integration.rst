@@ -166,8 +166,10 @@ scan_clk in 16 chains: chains 0 to 12 hold the core_clk registers, 13 the
 link domain, 14 the ref domain and 15 the ring domain, none longer than 760
 flops on run B6. ``scan_in`` arrives 10 ns after scan_clk and ``scan_out``
 is required 10 ns before it. With ``test_mode`` = 1 and ``scan_en`` = 0 the
-block captures on scan_clk. ``test_mode`` and ``scan_en`` are static within
-a mode and 0 in both functional modes.
+block captures on scan_clk, except the flip-flops of the core_clk
+multiplexer, which stay on fast_clk and ref_clk. The settings exchange waits
+on them, so ref_clk must run in capture. ``test_mode`` and ``scan_en`` are
+static within a mode and 0 in both functional modes.
 
 ``test_mode`` switches the core_clk gates without a handshake, which can
 cut a core_clk pulse, so it should change only while all three resets are
@@ -196,11 +198,13 @@ synchronizer on its own domain's clock, which must be running at release.
        low until both sides restart; the timestamp restarts at 0; after
        release the core stays in low rate with ``run`` low until it has
        applied a snapshot of CONTROL, and ignores the array for 16 cycles
+       from the third core_clk edge after the release
    * - ``link_rst_n``
      - link_clk
      - ``csi_valid`` low and pulls ignored; the FIFOs empty, and the core
-       side keeps scanning but discards every row until the link side is
-       live again
+       side keeps scanning; rows requested before the release or shortly
+       after it may be discarded (*Frostfish-EVR interface specification*,
+       section "Resets")
    * - ``ring_rst_n``
      - ring_clk
      - ring bytes neither taken nor passed; the registers return to their
@@ -211,9 +215,11 @@ No release order is required. Each FIFO and the settings exchange restart
 only when both of their sides are out of reset, so the block carries data
 once all three resets are released, in any order. The array is not reset by
 ``rst_n``, and after ``rst_n`` it must send the rest of any interrupted row
-without gaps once it sees stall low. A ring packet that starts in the first
-ring cycle after ``ring_rst_n`` may be lost, and a reset within 1 us of a
-TIME_HIGH write leaves the timestamp undefined until the next preset.
+without gaps once it sees stall low. A ring packet whose byte 0 is sampled
+at the first or second ring_clk edge after the release of ``ring_rst_n`` may
+be lost whole, and one that starts at the third edge or later is handled. A
+reset within 1 us of a TIME_HIGH write leaves the timestamp undefined until
+the next preset.
 
 Power
 -----
@@ -269,7 +275,8 @@ required 4.4 ns before it. The block expects the array to:
 * launch a segment at edge ``j`` only if ``stall`` was low at edge ``j - 3``,
   so that it stops three cycles after it sees stall;
 * finish, after ``rst_n``, any interrupted row without gaps once stall is
-  low, within 12 cycles of the release.
+  low, within 12 cycles of the third core_clk edge after the release, at
+  which stall falls.
 
 The array may leave gaps of its own. Without stalls and gaps a row takes five
 cycles.

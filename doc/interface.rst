@@ -63,6 +63,9 @@ With ``test_mode`` high and ``scan_en`` low the block captures: every register,
 the link and ring domains and the timestamp included, is clocked by scan_clk,
 ``arr_clk`` is scan_clk, and each reset follows its pin without its
 synchronizer.
+As in scan shift, the flip-flops of the core_clk multiplexer stay on fast_clk
+and ref_clk.
+The settings exchange waits on them, so ref_clk must run in capture.
 The ports then behave as in a functional mode, counted in scan_clk cycles.
 
 ``arr_clk`` is core_clk forwarded to the array.
@@ -254,6 +257,7 @@ A row takes one row-select cycle and four segment cycles.
 * The block never has more than two rows outstanding (requested and not yet
   fully received), so the array needs to queue one row beyond the one it is
   sending.
+  A row counts as received at the edge that samples its last segment.
 * Without stalls and gaps a row takes five cycles: the block requests the next
   row in the cycle after the array launches segment 3 of the current one.
 
@@ -348,6 +352,9 @@ A row with no set flag leaves no word at all.
 
 The row's timestamp is the microsecond count sampled once, when the row is
 requested.
+The count reaches the core through a synchronizer, so the sample is the count
+at the fourth core_clk edge before the edge that samples ``arrN_row_req``, or
+the previous count if the counter steps at that edge.
 The header carries its low half.
 
 The frame start bit marks the first row of a frame that the channel commits.
@@ -368,12 +375,13 @@ committed at its end.
 A row that ends with no vector is discarded and never reaches the port.
 
 On an idle port a row leaves soon after its last segment.
-Take a row whose segments each hold at most four non-empty group vectors, and
-whose last segment the array launches at an arr_clk edge by which every
-earlier word of both channels has left the port.
-If ``csi_pull`` is high in every link cycle from that edge on, the beat that
-carries the row's first word ends at a link_clk edge at most 7 core cycles
-plus 14 link cycles later.
+Take a row whose segments each hold at most ``SLOTS`` (four) non-empty group
+vectors, and whose last segment the array launches at an arr_clk edge by which
+every earlier word of both channels has left the port.
+If no row of the other channel is committed before it or in the same core
+cycle, and ``csi_pull`` is high in every link cycle from that edge on, the beat
+that carries the row's first word ends at a link_clk edge at most 7 core
+cycles plus 14 link cycles later.
 
 When fewer than 32 words of a FIFO are free, its channel stops extracting,
 and the stall rises when the channel's input buffers near full.
@@ -447,6 +455,8 @@ A write to this node is applied and passed on unchanged, so the ring master
 sees its echo.
 A read of this node passes on with bytes 1 and 2 replaced by the register's
 value.
+A read that a gap cuts after byte 1 has already had byte 1 replaced, as in a
+whole read.
 An unused register reads as zero and ignores writes.
 The ring never waits: a write lands in the node's register file at once.
 
@@ -462,7 +472,8 @@ The ring never waits: a write lands in the node's register file at once.
      - CONTROL
      - read/write
      - 0x0000
-     - bit 0 ``run``: scan the array; bit 1 ``rate``: 1 high, 0 low
+     - bit 0 ``run``: scan the array; bit 1 ``rate``: 1 high, 0 low;
+       bits 15:2 read as zero
    * - 1
      - STATUS
      - read only
@@ -499,8 +510,12 @@ boundary or at the next; the order is free.
 ``pending`` is set by every CONTROL write and cleared once the core has applied
 a snapshot taken after the last write.
 It is also set while the exchange with the core is not live, that is after
-either reset until the first snapshot has been applied, so STATUS reads 0x0002
-after ``ring_rst_n``.
+either reset until the first snapshot has been applied.
+After ``rst_n`` is asserted, ``pending`` is set at the second ring_clk edge,
+however short the pulse.
+After ``ring_rst_n`` STATUS reads 0x0002 until the core's first report after
+the release, which reaches STATUS no earlier than the tenth ring_clk edge after
+the release.
 STATUS bits 0 and 2 are the core's applied settings as it last reported them,
 refreshed with every snapshot request.
 
@@ -574,13 +589,15 @@ After ``rst_n``:
   of CONTROL.
   Low rate is the reset value of every copy of the rate, so a reset never
   selects a stopped fast_clk.
-* For 16 core cycles after the release each channel drives stall low and
-  requests no row, and discards every segment that arrives.
+* Stall falls at the third core_clk edge after the release (edge ``s``), and
+  the 16 cycles count from that edge.
+  For these 16 cycles each channel drives stall low and requests no row, and
+  every segment sampled up to edge ``s + 14`` is discarded.
   This lets the array finish a row that the reset interrupted, so that no old
   segment is taken as part of a new row.
   The array itself is not reset by ``rst_n``.
   It must send the rest of the interrupted rows without gaps once it sees
-  stall low, so that they end within 12 cycles of the release.
+  stall low, so that they end by edge ``s + 12``.
 * Scanning then starts at row 0 of a new frame once ``run`` is applied.
 * The timestamp restarts at 0.
 
@@ -592,8 +609,11 @@ Each keeps its port closed until the other side is live again.
 Words not yet delivered are lost, and the row being delivered may be cut short.
 The link side may still deliver, intact and in order, a few words that it had
 read before it saw the reset.
-Until the link side is live again the core side keeps scanning but discards
-every row.
+The core side keeps scanning while the link side is in reset or restarting.
+Rows requested before the later of the releases of ``rst_n`` and
+``link_rst_n``, or within 9 core cycles plus 5 link cycles after it, may be
+discarded, and so may the first row requested after these.
+Every later row is written.
 The first row that it writes afterwards starts with a time-high word.
 It may be a row that was requested before the reset, but it is always whole:
 a row is written either completely or not at all.
@@ -610,8 +630,9 @@ low.
 
 A pull in the first link cycle after ``link_rst_n`` is released gets no beat
 with ``csi_valid`` high, because the FIFO is empty.
-A ring packet that starts in the first ring cycle after ``ring_rst_n`` is
-released may be lost; a packet that starts two cycles later is handled.
+A ring packet whose byte 0 is sampled at the first or second ring_clk edge
+after the release of ``ring_rst_n`` may be lost whole; one that starts at the
+third edge or later is handled.
 A reset during a rate switch leaves core_clk on ref_clk without a cut pulse.
 
 Requests that meet
