@@ -142,6 +142,12 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	  { grep -E '^(FAIL|note|CHECK)' $(LOGS)/check_floorplan.log; exit 1; }
 	@grep -E '^(FAIL|note|CHECK)' $(LOGS)/check_floorplan.log
 
+# Feed points of the IR check at both ends of every met5 strap, printed as
+# the [power] table of the sign-off configuration.
+.PHONY: power-sources
+power-sources: $(BUILD)/2_pdn.odb
+	@PLACED_DB=$(BUILD)/2_pdn.odb $(OPENROAD) scripts/power_sources.tcl
+
 early: $(BUILD)/$(CHECK_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CHECK_STAGE).odb
 

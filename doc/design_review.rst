@@ -11,6 +11,8 @@ reviewed twice in the same way, once as a plan against the design as built
 (cases 13 to 17) and once as the RTL change itself, by a reviewer who saw
 only the requirements, the specification, the plan and the change (cases C1
 to C3).
+Cases D1 to D4 are faults at resets that were found in the RTL of release
+1.1 and mended before run B15.
 The table keeps every fault that was shown, the fix that went into the plan,
 and the test or run that covers it.
 Severity is high where data is lost or the block hangs, medium where a
@@ -265,3 +267,47 @@ requirement is missed, and low where a figure of the plan was wrong.
      - The change and the encoder's comment say that the encoding leaves the
        encoder's cycle.
      - This plan
+   * - D1
+     - While ``link_rst_n`` was held, the writer's space flag stayed low, so
+       both channels raised stall and requested no row, and a CONTROL write
+       waited for the release, against the rule that the core side keeps
+       scanning and discards every row.
+     - high
+     - The space flag is high while the link side is not live, since the
+       writer drops those rows.
+     - Bench test ``link_reset_hold`` in the run ``reset_link`` (fails on
+       the RTL of release 1.1)
+   * - D2
+     - The packer cleared the pending frame-start mark and set its time-high
+       state on every commit, also of a row that a FIFO restart discarded,
+       and its own guess of a fresh row could disagree with the writer. A row
+       0 discarded by a restart left row 150 without the mark, and a row
+       taken in the writer's restart cycle was followed by a time-high word
+       that the rules do not allow.
+     - medium
+     - The writer reports each row that it writes, and the packer takes the
+       mark and the time-high state from that report alone.
+     - Bench test ``frame_mark_restart`` in the run ``frame_start`` (fails
+       on the RTL of release 1.1), and the short link resets of
+       ``link_reset_hold``
+   * - D3
+     - ``ring_rst_n`` cleared the ring node's byte count, so after the
+       release the node took a byte from the middle of a packet as a command
+       byte. A read of IDENT sampled from the second edge became a write of
+       CONTROL, and the framing stayed shifted until the next gap.
+     - high
+     - The byte count has no reset and is cleared by a gap, and a packet is
+       taken and passed on only if its command byte arrived out of reset.
+     - Bench test ``ring_reset_framing`` in the run ``reset_ring`` (fails on
+       the RTL of release 1.1)
+   * - D4
+     - The other side's reset cleared a bridge's live flag at any time in the
+       cycle, and several registers took it as data at the same edge. The
+       FIFO reader could skip a read while the merger carried the beat on, so
+       two words were sent twice.
+     - high
+     - Each side's live is one register of that side, reset only by its own
+       reset, which every user of the side reads.
+     - No zero-delay simulation can show it. The synthesized netlist of run
+       B15 was read for it: each of the six live outputs is a single
+       register whose reset is its own side's reset synchronizer

@@ -401,7 +401,9 @@ the wires that it reads and the router then refuses some of them.
 
 Every crossing has a synchronizer behind a wrapper and a bound of at most
 10 ns (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
-The timestamp's Gray bus must keep its bit-to-bit skew within 2 ns.
+Every Gray bus must keep its bit-to-bit skew within 2 ns: the timestamp's
+microsecond count and each channel's read beat count. Each is bounded at
+2 ns instead of 10, and ``make check-clocks`` reports each bus.
 
 Floorplan
 ---------

@@ -72,8 +72,265 @@ stage = "layout"
 reason = "scan replacement and chain stitching are done in the layout flow"
 
 # POWER
-# The grid is fed only at its met5 pins on the west and east edges, which are
-# the block's supply pins, so no other source is given.
+# The chip feeds the grid only at the west and east ends of its met5 straps,
+# but the block's pins run along the whole of each strap. The drop is
+# therefore taken with feed points at both ends of every strap, half a strap
+# width in from the die edge. Generated from 2_pdn.odb by
+# scripts/power_sources.tcl (make power-sources); the straps follow
+# CORE_WIDTH, CORE_HEIGHT, STRAP_WIDTH and STRAP_PITCH.
+[power]
+sources.VPWR = [
+  ["met5", 0.800, 1697.280],
+  ["met5", 3714.620, 1697.280],
+  ["met5", 0.800, 1670.080],
+  ["met5", 3714.620, 1670.080],
+  ["met5", 0.800, 1642.880],
+  ["met5", 3714.620, 1642.880],
+  ["met5", 0.800, 1615.680],
+  ["met5", 3714.620, 1615.680],
+  ["met5", 0.800, 1588.480],
+  ["met5", 3714.620, 1588.480],
+  ["met5", 0.800, 1561.280],
+  ["met5", 3714.620, 1561.280],
+  ["met5", 0.800, 1534.080],
+  ["met5", 3714.620, 1534.080],
+  ["met5", 0.800, 1506.880],
+  ["met5", 3714.620, 1506.880],
+  ["met5", 0.800, 1479.680],
+  ["met5", 3714.620, 1479.680],
+  ["met5", 0.800, 1452.480],
+  ["met5", 3714.620, 1452.480],
+  ["met5", 0.800, 1425.280],
+  ["met5", 3714.620, 1425.280],
+  ["met5", 0.800, 1398.080],
+  ["met5", 3714.620, 1398.080],
+  ["met5", 0.800, 1370.880],
+  ["met5", 3714.620, 1370.880],
+  ["met5", 0.800, 1343.680],
+  ["met5", 3714.620, 1343.680],
+  ["met5", 0.800, 1316.480],
+  ["met5", 3714.620, 1316.480],
+  ["met5", 0.800, 1289.280],
+  ["met5", 3714.620, 1289.280],
+  ["met5", 0.800, 1262.080],
+  ["met5", 3714.620, 1262.080],
+  ["met5", 0.800, 1234.880],
+  ["met5", 3714.620, 1234.880],
+  ["met5", 0.800, 1207.680],
+  ["met5", 3714.620, 1207.680],
+  ["met5", 0.800, 1180.480],
+  ["met5", 3714.620, 1180.480],
+  ["met5", 0.800, 1153.280],
+  ["met5", 3714.620, 1153.280],
+  ["met5", 0.800, 1126.080],
+  ["met5", 3714.620, 1126.080],
+  ["met5", 0.800, 1098.880],
+  ["met5", 3714.620, 1098.880],
+  ["met5", 0.800, 1071.680],
+  ["met5", 3714.620, 1071.680],
+  ["met5", 0.800, 1044.480],
+  ["met5", 3714.620, 1044.480],
+  ["met5", 0.800, 1017.280],
+  ["met5", 3714.620, 1017.280],
+  ["met5", 0.800, 990.080],
+  ["met5", 3714.620, 990.080],
+  ["met5", 0.800, 962.880],
+  ["met5", 3714.620, 962.880],
+  ["met5", 0.800, 935.680],
+  ["met5", 3714.620, 935.680],
+  ["met5", 0.800, 908.480],
+  ["met5", 3714.620, 908.480],
+  ["met5", 0.800, 881.280],
+  ["met5", 3714.620, 881.280],
+  ["met5", 0.800, 854.080],
+  ["met5", 3714.620, 854.080],
+  ["met5", 0.800, 826.880],
+  ["met5", 3714.620, 826.880],
+  ["met5", 0.800, 799.680],
+  ["met5", 3714.620, 799.680],
+  ["met5", 0.800, 772.480],
+  ["met5", 3714.620, 772.480],
+  ["met5", 0.800, 745.280],
+  ["met5", 3714.620, 745.280],
+  ["met5", 0.800, 718.080],
+  ["met5", 3714.620, 718.080],
+  ["met5", 0.800, 690.880],
+  ["met5", 3714.620, 690.880],
+  ["met5", 0.800, 663.680],
+  ["met5", 3714.620, 663.680],
+  ["met5", 0.800, 636.480],
+  ["met5", 3714.620, 636.480],
+  ["met5", 0.800, 609.280],
+  ["met5", 3714.620, 609.280],
+  ["met5", 0.800, 582.080],
+  ["met5", 3714.620, 582.080],
+  ["met5", 0.800, 554.880],
+  ["met5", 3714.620, 554.880],
+  ["met5", 0.800, 527.680],
+  ["met5", 3714.620, 527.680],
+  ["met5", 0.800, 500.480],
+  ["met5", 3714.620, 500.480],
+  ["met5", 0.800, 473.280],
+  ["met5", 3714.620, 473.280],
+  ["met5", 0.800, 446.080],
+  ["met5", 3714.620, 446.080],
+  ["met5", 0.800, 418.880],
+  ["met5", 3714.620, 418.880],
+  ["met5", 0.800, 391.680],
+  ["met5", 3714.620, 391.680],
+  ["met5", 0.800, 364.480],
+  ["met5", 3714.620, 364.480],
+  ["met5", 0.800, 337.280],
+  ["met5", 3714.620, 337.280],
+  ["met5", 0.800, 310.080],
+  ["met5", 3714.620, 310.080],
+  ["met5", 0.800, 282.880],
+  ["met5", 3714.620, 282.880],
+  ["met5", 0.800, 255.680],
+  ["met5", 3714.620, 255.680],
+  ["met5", 0.800, 228.480],
+  ["met5", 3714.620, 228.480],
+  ["met5", 0.800, 201.280],
+  ["met5", 3714.620, 201.280],
+  ["met5", 0.800, 174.080],
+  ["met5", 3714.620, 174.080],
+  ["met5", 0.800, 146.880],
+  ["met5", 3714.620, 146.880],
+  ["met5", 0.800, 119.680],
+  ["met5", 3714.620, 119.680],
+  ["met5", 0.800, 92.480],
+  ["met5", 3714.620, 92.480],
+  ["met5", 0.800, 65.280],
+  ["met5", 3714.620, 65.280],
+  ["met5", 0.800, 38.080],
+  ["met5", 3714.620, 38.080]
+]
+sources.VGND = [
+  ["met5", 0.800, 1683.680],
+  ["met5", 3714.620, 1683.680],
+  ["met5", 0.800, 1656.480],
+  ["met5", 3714.620, 1656.480],
+  ["met5", 0.800, 1629.280],
+  ["met5", 3714.620, 1629.280],
+  ["met5", 0.800, 1602.080],
+  ["met5", 3714.620, 1602.080],
+  ["met5", 0.800, 1574.880],
+  ["met5", 3714.620, 1574.880],
+  ["met5", 0.800, 1547.680],
+  ["met5", 3714.620, 1547.680],
+  ["met5", 0.800, 1520.480],
+  ["met5", 3714.620, 1520.480],
+  ["met5", 0.800, 1493.280],
+  ["met5", 3714.620, 1493.280],
+  ["met5", 0.800, 1466.080],
+  ["met5", 3714.620, 1466.080],
+  ["met5", 0.800, 1438.880],
+  ["met5", 3714.620, 1438.880],
+  ["met5", 0.800, 1411.680],
+  ["met5", 3714.620, 1411.680],
+  ["met5", 0.800, 1384.480],
+  ["met5", 3714.620, 1384.480],
+  ["met5", 0.800, 1357.280],
+  ["met5", 3714.620, 1357.280],
+  ["met5", 0.800, 1330.080],
+  ["met5", 3714.620, 1330.080],
+  ["met5", 0.800, 1302.880],
+  ["met5", 3714.620, 1302.880],
+  ["met5", 0.800, 1275.680],
+  ["met5", 3714.620, 1275.680],
+  ["met5", 0.800, 1248.480],
+  ["met5", 3714.620, 1248.480],
+  ["met5", 0.800, 1221.280],
+  ["met5", 3714.620, 1221.280],
+  ["met5", 0.800, 1194.080],
+  ["met5", 3714.620, 1194.080],
+  ["met5", 0.800, 1166.880],
+  ["met5", 3714.620, 1166.880],
+  ["met5", 0.800, 1139.680],
+  ["met5", 3714.620, 1139.680],
+  ["met5", 0.800, 1112.480],
+  ["met5", 3714.620, 1112.480],
+  ["met5", 0.800, 1085.280],
+  ["met5", 3714.620, 1085.280],
+  ["met5", 0.800, 1058.080],
+  ["met5", 3714.620, 1058.080],
+  ["met5", 0.800, 1030.880],
+  ["met5", 3714.620, 1030.880],
+  ["met5", 0.800, 1003.680],
+  ["met5", 3714.620, 1003.680],
+  ["met5", 0.800, 976.480],
+  ["met5", 3714.620, 976.480],
+  ["met5", 0.800, 949.280],
+  ["met5", 3714.620, 949.280],
+  ["met5", 0.800, 922.080],
+  ["met5", 3714.620, 922.080],
+  ["met5", 0.800, 894.880],
+  ["met5", 3714.620, 894.880],
+  ["met5", 0.800, 867.680],
+  ["met5", 3714.620, 867.680],
+  ["met5", 0.800, 840.480],
+  ["met5", 3714.620, 840.480],
+  ["met5", 0.800, 813.280],
+  ["met5", 3714.620, 813.280],
+  ["met5", 0.800, 786.080],
+  ["met5", 3714.620, 786.080],
+  ["met5", 0.800, 758.880],
+  ["met5", 3714.620, 758.880],
+  ["met5", 0.800, 731.680],
+  ["met5", 3714.620, 731.680],
+  ["met5", 0.800, 704.480],
+  ["met5", 3714.620, 704.480],
+  ["met5", 0.800, 677.280],
+  ["met5", 3714.620, 677.280],
+  ["met5", 0.800, 650.080],
+  ["met5", 3714.620, 650.080],
+  ["met5", 0.800, 622.880],
+  ["met5", 3714.620, 622.880],
+  ["met5", 0.800, 595.680],
+  ["met5", 3714.620, 595.680],
+  ["met5", 0.800, 568.480],
+  ["met5", 3714.620, 568.480],
+  ["met5", 0.800, 541.280],
+  ["met5", 3714.620, 541.280],
+  ["met5", 0.800, 514.080],
+  ["met5", 3714.620, 514.080],
+  ["met5", 0.800, 486.880],
+  ["met5", 3714.620, 486.880],
+  ["met5", 0.800, 459.680],
+  ["met5", 3714.620, 459.680],
+  ["met5", 0.800, 432.480],
+  ["met5", 3714.620, 432.480],
+  ["met5", 0.800, 405.280],
+  ["met5", 3714.620, 405.280],
+  ["met5", 0.800, 378.080],
+  ["met5", 3714.620, 378.080],
+  ["met5", 0.800, 350.880],
+  ["met5", 3714.620, 350.880],
+  ["met5", 0.800, 323.680],
+  ["met5", 3714.620, 323.680],
+  ["met5", 0.800, 296.480],
+  ["met5", 3714.620, 296.480],
+  ["met5", 0.800, 269.280],
+  ["met5", 3714.620, 269.280],
+  ["met5", 0.800, 242.080],
+  ["met5", 3714.620, 242.080],
+  ["met5", 0.800, 214.880],
+  ["met5", 3714.620, 214.880],
+  ["met5", 0.800, 187.680],
+  ["met5", 3714.620, 187.680],
+  ["met5", 0.800, 160.480],
+  ["met5", 3714.620, 160.480],
+  ["met5", 0.800, 133.280],
+  ["met5", 3714.620, 133.280],
+  ["met5", 0.800, 106.080],
+  ["met5", 3714.620, 106.080],
+  ["met5", 0.800, 78.880],
+  ["met5", 3714.620, 78.880],
+  ["met5", 0.800, 51.680],
+  ["met5", 3714.620, 51.680],
+  ["met5", 0.800, 24.480],
+  ["met5", 3714.620, 24.480]
+]
 
 # CROSSINGS
 # In scan shift every domain but the core_clk multiplexer's own flip-flops runs

@@ -185,6 +185,8 @@ module frostfish_evr_tb;
   longint  first_pull_after_release;
   longint  ring_edges;
   longint  ring_check_from;
+  longint  ring_assert_edge;         // last ring_clk edge before ring_rst_n fell
+  longint  ring_release_edge;        // last ring_clk edge before ring_rst_n rose
 
   bit reset_acted;                   // the model starts at the first falling edge of rst_n
 
@@ -225,16 +227,21 @@ module frostfish_evr_tb;
   end
 
   bit [8:0] ring_bytes [$];          // bit 8 is ring_in_valid
+  bit       ring_bytes_kept;         // the ring master goes on sending across ring_rst_n
 
   always @(negedge ring_rst_n) begin
+    ring_assert_edge = ring_edges;
     ring_model.reset();
-    ring_bytes.delete();
+    if (!ring_bytes_kept)
+      ring_bytes.delete();
   end
 
   int ring_settle;
 
-  always @(posedge ring_rst_n)
-    ring_check_from = ring_edges + ring_settle;
+  always @(posedge ring_rst_n) begin
+    ring_release_edge = ring_edges;
+    ring_check_from   = ring_edges + ring_settle;
+  end
 
   // COMMIT DELAY
   // A row is timed only if it ends with every earlier word of both channels
@@ -386,6 +393,8 @@ module frostfish_evr_tb;
   longint  window_idle;
   int      single_pulls;                 // pulls forced on top of the pattern
   int      pull_schedule [$];            // channel 0 script cycles for one pull each
+  bit      header_watch;
+  bit [31:0] port_headers [2][$];        // row headers on the port, by channel
 
   always @(posedge link_side_clk) begin : link_side
     bit        pulled;
@@ -418,6 +427,10 @@ module frostfish_evr_tb;
         $display("%0.3f ns link %0d pull %0d valid %0d data %016h", $realtime, link_edges, pulled, valid, data);
       if (valid && link_rst_n)
         port.beat(data, core_edges);
+      if (valid && link_rst_n && header_watch)
+        for (int half = 0; half < 2; half++)
+          if (data[32 * half + 30 +: 2] == TYPE_HEADER)
+            port_headers[data[32 * half + 29]].push_back(data[32 * half +: 32]);
 
       // commit delay, up to the row's first word
       if (valid && commit_watch) begin
@@ -492,6 +505,8 @@ module frostfish_evr_tb;
   int        expect_tag;
   bit [7:0]  read_low;
   bit [15:0] read_results [$];
+  bit        ring_logging;
+  bit [8:0]  ring_seen [longint];        // ring_out by ring_clk edge, bit 8 is ring_out_valid
 
   always @(posedge ring_side_clk) begin : ring_side
     bit       out_valid;
@@ -507,6 +522,8 @@ module frostfish_evr_tb;
     in_valid  = ring_in_valid;
     in_data   = ring_in_data;
     ring_edges++;
+    if (ring_logging)
+      ring_seen[ring_edges] = {out_valid, out_data};
 
     if (checking) begin
       if (!ring_rst_n) begin
@@ -1600,6 +1617,314 @@ module frostfish_evr_tb;
     drain(100.0);
   endtask
 
+  // Empty rows while link_rst_n is held. The first 110 cycles let up to three
+  // dense rows that were requested before the change of profile finish.
+  task automatic check_held_pace(string what);
+    int rows_before [2];
+
+    repeat (110)
+      @(array_updated);
+    for (int n = 0; n < 2; n++) begin
+      rows_before[n] = arrays[n].rows_requested;
+      arrays[n].longest_interval = 0;
+    end
+    repeat (80)
+      @(array_updated);
+    for (int n = 0; n < 2; n++)
+      if (arrays[n].rows_requested - rows_before[n] < 15 || arrays[n].longest_interval > 5)
+        fail($sformatf("%s: channel %0d requested %0d empty rows in 80 core cycles, up to %0d cycles apart, expected one every 5 cycles",
+                       what, n, arrays[n].rows_requested - rows_before[n], arrays[n].longest_interval));
+  endtask
+
+  task automatic test_link_reset_hold();
+    realtime held_from;
+
+    set_profile(PROFILE_MIX);
+    set_pulls(PULL_EVERY);
+    start_block(1);
+    wait_us(6.0);
+
+    // link_rst_n held for 40 us with rows flowing
+    @(posedge link_clk);
+    #2.7;
+    link_rst_n = 1'b0;
+    held_from  = $realtime;
+    set_profile(PROFILE_EMPTY);
+    arrays[0].gap_percent = 0;
+    arrays[1].gap_percent = 0;
+
+    // run and low rate written 2 us into the reset, applied after the pace check
+    fork
+      check_held_pace("high rate, link_rst_n held");
+      begin
+        wait_us(2.0);
+        ring_write(REG_CONTROL, 16'h0001);
+      end
+    join
+    wait_status(16'h0004, 10000.0, "CONTROL written while link_rst_n is held");
+    check_held_pace("low rate, link_rst_n held");
+
+    // rows with events are discarded until the release
+    set_profile(PROFILE_MIX);
+    arrays[0].gap_percent = 4;
+    arrays[1].gap_percent = 4;
+    require($realtime < held_from + 36000.0, "settings applied and rows paced with link_rst_n held");
+    #(held_from + 40000.0 - $realtime);
+    link_rst_n = 1'b1;
+    wait_us(8.0);
+
+    // two short pulses
+    @(posedge link_clk);
+    #1.8;
+    link_rst_n = 1'b0;
+    repeat (3)
+      @(posedge link_clk);
+    #2.4;
+    link_rst_n = 1'b1;
+    wait_us(8.0);
+    @(posedge link_clk);
+    #3.5;
+    link_rst_n = 1'b0;
+    repeat (2)
+      @(posedge link_clk);
+    #1.0;
+    link_rst_n = 1'b1;
+    wait_us(6.0);
+
+    drain(80.0);
+    require(streams[0].restarts >= 3 && streams[1].restarts >= 3, "a restart after each link_rst_n");
+  endtask
+
+  // A short link_rst_n pulse right after row 0 of a new frame is requested
+  // drops the core side's live flag before that row's header, so the row is
+  // discarded. With hold_cycles set, the array holds the rest of row 0 for
+  // that many cycles after its first segment, so row 0 is still arriving when
+  // the link side is live again. The FIFO then restarts as row 0 ends and
+  // drops row 1, which starts in the restart cycle. The frame start mark
+  // belongs to marked_row, the first row of the frame that is written. The
+  // model accepts either mark on the first row after a link reset, because a
+  // row may also be written and then lost in the FIFO, so the headers are
+  // checked here.
+  task automatic frame_mark_case(int vectors [$], int hold_cycles, int cut_row, int marked_row);
+    int none [$];
+
+    arrays[1].profile     = PROFILE_SPARSE;
+    arrays[0].gap_percent = 0;
+    port_headers[0].delete();
+    header_watch = 1'b1;
+    arrays[0].arm_script(vectors, none, 0);
+    while (arrays[0].script_origin < 0)
+      @(array_updated);
+    if (hold_cycles > 0) begin
+      while (!(arrays[0].queue.size() != 0 && arrays[0].queue[0].row == 0 && arrays[0].segment_index != 0))
+        @(array_updated);
+      arrays[0].gap_percent = 100;
+    end
+    #2.0;
+    link_rst_n = 1'b0;
+    repeat (3)
+      @(posedge link_clk);
+    #1.3;
+    link_rst_n = 1'b1;
+    repeat (hold_cycles)
+      @(array_updated);
+    arrays[0].gap_percent = 0;
+
+    while (arrays[0].script_rows < vectors.size() / SEGMENTS)
+      @(array_updated);
+    drain(20.0);
+    header_watch = 1'b0;
+    arrays[0].gap_percent = 4;
+
+    // the first row written carries the mark, and no other
+    require(port_headers[0].size() != 0, "rows of channel 0 delivered after the FIFO restart");
+    foreach (port_headers[0][i]) begin
+      bit [31:0] header;
+      header = port_headers[0][i];
+      if (i == 0 && !header[19])
+        fail($sformatf("channel 0 row %0d: header %08h has frame start 0, expected 1 on the first row of the frame written after the FIFO restart discarded row %0d",
+                       int'(header[28:20]), header, cut_row));
+      if (i != 0 && header[19])
+        fail($sformatf("channel 0 row %0d: header %08h has frame start 1, expected only on the first row of the frame written",
+                       int'(header[28:20]), header));
+    end
+    if (port_headers[0].size() != 0)
+      require(port_headers[0][0][28:20] == 9'(marked_row),
+              $sformatf("row %0d discarded by the FIFO restart and row %0d written first (first written: row %0d)", cut_row,
+                        marked_row, int'(port_headers[0][0][28:20])));
+  endtask
+
+  task automatic test_frame_mark_restart();
+    int vectors [$];
+
+    set_profile(PROFILE_EMPTY);
+    set_pulls(PULL_EVERY);
+    start_block(1);
+    wait_us(2.0);
+
+    // events in rows 0 and 150, row 0 cut
+    vectors = '{2, 1, 3, 1};
+    repeat (149)
+      vectors = {vectors, '{0, 0, 0, 0}};
+    vectors = {vectors, '{1, 0, 2, 1}};
+    frame_mark_case(vectors, 0, 0, 150);
+
+    // empty row 0, events in rows 1 and 2, row 1 cut
+    frame_mark_case('{0, 0, 0, 0,   4, 6, 3, 5,   1, 2, 1, 1,   0, 0, 0, 0}, 40, 1, 2);
+    require(streams[0].restarts == 2 && streams[1].restarts == 2, "a restart after each link_rst_n");
+  endtask
+
+  // ring_out at edges first to first + 2 is exactly one packet
+  function automatic bit ring_packet_seen(longint first, bit [7:0] byte_0, bit [15:0] data);
+    return ring_seen[first] == {1'b1, byte_0} && ring_seen[first + 1] == {1'b1, data[7:0]} &&
+           ring_seen[first + 2] == {1'b1, data[15:8]};
+  endfunction
+
+  function automatic bit ring_quiet(longint first, longint last);
+    for (longint edge_number = first; edge_number <= last; edge_number++)
+      if (ring_seen[edge_number][8])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string ring_text(longint first, longint last);
+    string text;
+    text = "";
+    for (longint edge_number = first; edge_number <= last; edge_number++)
+      text = {text, ring_seen[edge_number][8] ? $sformatf(" %02h", ring_seen[edge_number][7:0]) : " --"};
+    return text;
+  endfunction
+
+  task automatic wait_ring_edge(longint target);
+    while (ring_edges < target) begin
+      @(posedge ring_side_clk);
+      #1.0;
+    end
+  endtask
+
+  // Edges are counted from the release of ring_rst_n, and a byte sampled at
+  // edge k leaves at edge k + 1. The generic ring check resumes at the gap
+  // after the scripted bytes.
+  task automatic test_ring_reset_framing();
+    localparam int READS = 40;
+    longint    release_edge;
+    bit [15:0] value;
+
+    set_profile(PROFILE_MIX);
+    set_pulls(PULL_RANDOM, 60);
+    start_block(1);
+    wait_us(3.0);
+
+    // read from the second edge, then two reads without a gap
+    ring_flush();
+    ring_settle = 11;
+    @(posedge ring_clk);
+    #20.0;
+    ring_rst_n = 1'b0;
+    repeat (3)
+      @(posedge ring_clk);
+    #20.0;
+    ring_rst_n = 1'b1;
+    ring_seen.delete();
+    ring_logging = 1'b1;
+    @(posedge ring_side_clk);
+    ring_bytes = '{9'h194, 9'h110, 9'h103, 9'h194, 9'h100, 9'h100, 9'h180, 9'h100, 9'h100};
+    ring_gap(2);
+    ring_flush();
+    ring_logging = 1'b0;
+    ring_settle  = 6;
+    release_edge = ring_release_edge;
+    if (!ring_quiet(release_edge + 1, release_edge + 2))
+      fail($sformatf("ring output%s in the first two ring_clk edges after ring_rst_n",
+                     ring_text(release_edge + 1, release_edge + 2)));
+    if (!ring_quiet(release_edge + 3, release_edge + 5) && !ring_packet_seen(release_edge + 3, 8'h94, 16'h0310) &&
+        !ring_packet_seen(release_edge + 3, 8'h94, IDENT_VALUE))
+      fail($sformatf("read of IDENT from the second edge after ring_rst_n came out as%s, expected a whole packet or none",
+                     ring_text(release_edge + 3, release_edge + 5)));
+    if (!ring_packet_seen(release_edge + 6, 8'h94, IDENT_VALUE))
+      fail($sformatf("read of IDENT from the fifth edge after ring_rst_n answered%s, expected 94 01 EF",
+                     ring_text(release_edge + 6, release_edge + 8)));
+    if (!ring_packet_seen(release_edge + 9, 8'h80, 16'h0000))
+      fail($sformatf("read of CONTROL from the eighth edge after ring_rst_n answered%s, expected 80 00 00",
+                     ring_text(release_edge + 9, release_edge + 11)));
+    ring_read(REG_CONTROL, value);
+    if (value != 16'h0000)
+      fail($sformatf("CONTROL %04h after ring_rst_n and three reads, expected 0000", value));
+    wait_status(16'h0000, 30000.0, "scan stopped by ring_rst_n");
+    expect_no_requests(2.0, "after ring_rst_n");
+
+    // reads without gaps across ring_rst_n, released before byte 0, 1 or 2 of a read
+    for (int phase = 0; phase < 3; phase++) begin
+      longint first;
+      int     checked;
+      int     wrong;
+      string  first_wrong;
+
+      ring_flush();
+      ring_settle = 1 << 20;
+      @(posedge ring_side_clk);
+      #1.0;
+      first = ring_edges + 1;
+      repeat (READS)
+        ring_packet(1, NODE_ADDRESS, REG_IDENT, 16'h0000);
+      ring_gap(2);
+      ring_seen.delete();
+      ring_logging    = 1'b1;
+      ring_bytes_kept = 1'b1;
+
+      // four edges in reset, and edge 1 after the release samples byte phase of read 15
+      wait_ring_edge(first + 40 + phase);
+      #20.0;
+      ring_rst_n = 1'b0;
+      wait_ring_edge(first + 44 + phase);
+      #20.0;
+      ring_rst_n = 1'b1;
+
+      // after the release block, which sets its own check start
+      #1.0;
+      ring_check_from = first + 3 * READS;
+      wait_ring_edge(first + 3 * READS + 2);
+      ring_logging    = 1'b0;
+      ring_bytes_kept = 1'b0;
+      ring_settle     = 6;
+
+      checked = 0;
+      wrong   = 0;
+      for (int read = 0; read < READS; read++) begin
+        longint start;
+        start = first + 3 * read;
+        if (start <= ring_assert_edge && start + 3 > ring_assert_edge) begin
+          if (!ring_quiet(ring_assert_edge + 1, start + 3))
+            fail($sformatf("read cut by ring_rst_n came out as%s", ring_text(start + 1, start + 3)));
+        end else if (start > ring_assert_edge && start < ring_release_edge + 3) begin
+          if (!ring_quiet(start + 1, start + 3) && !ring_packet_seen(start + 1, 8'h94, IDENT_VALUE))
+            fail($sformatf("read from edge %0d after ring_rst_n came out as%s, expected a whole reply or none",
+                           start - ring_release_edge, ring_text(start + 1, start + 3)));
+        end else if (start >= ring_release_edge + 3) begin
+          checked++;
+          if (!ring_packet_seen(start + 1, 8'h94, IDENT_VALUE)) begin
+            if (wrong == 0)
+              first_wrong = $sformatf("edge %0d:%s", start - ring_release_edge, ring_text(start + 1, start + 3));
+            wrong++;
+          end
+        end
+      end
+      $display("ring_rst_n released before byte %0d of a read: %0d of %0d later reads answered wrongly", phase, wrong,
+               checked);
+      if (wrong != 0)
+        fail($sformatf("%0d of %0d reads of IDENT from the third edge after ring_rst_n or later not answered 94 01 EF, first from %s",
+                       wrong, checked, first_wrong));
+    end
+
+    // normal traffic again
+    arrays[0].expect_row_zero = 1'b1;
+    arrays[1].expect_row_zero = 1'b1;
+    ring_write(REG_CONTROL, 16'h0003);
+    wait_status(16'h0005, 30000.0, "restart after ring_rst_n");
+    wait_us(4.0);
+    drain(60.0);
+  endtask
+
   // MAIN
   initial begin
     error_count = 0;
@@ -1649,6 +1974,8 @@ module frostfish_evr_tb;
     first_pull_after_release = -100;
     ring_edges     = 0;
     ring_check_from = 1 << 30;
+    ring_assert_edge  = -1;
+    ring_release_edge = -1;
     ring_settle    = 6;
     last_rise      = 0.0;
     last_period    = 0.0;
@@ -1678,6 +2005,9 @@ module frostfish_evr_tb;
     window_pads      = 0;
     window_idle      = 0;
     single_pulls     = 0;
+    header_watch     = 1'b0;
+    port_headers[0].delete();
+    port_headers[1].delete();
     commit_watch     = 1'b0;
     row_end_time     = '{-1.0, -1.0};
     row_deadline     = '{-1.0, -1.0};
@@ -1689,6 +2019,9 @@ module frostfish_evr_tb;
     expect_care    = 8'hFF;
     expect_tag     = 0;
     read_low       = '0;
+    ring_logging   = 1'b0;
+    ring_seen.delete();
+    ring_bytes_kept = 1'b0;
     ring_bytes.delete();
     read_results.delete();
 
@@ -1711,13 +2044,22 @@ module frostfish_evr_tb;
       "workload":        test_workload();
       "rate_switch":     test_rate_switch();
       "reset_core":      test_reset_core();
-      "reset_link":      test_reset_link();
-      "reset_ring":      test_reset_ring();
+      "reset_link": begin
+        test_reset_link();
+        test_link_reset_hold();
+      end
+      "reset_ring": begin
+        test_reset_ring();
+        test_ring_reset_framing();
+      end
       "full_frame":      test_full_frame();
       "fifo_full":       test_fifo_full();
       "ring":            test_ring();
       "low_reset":       test_low_reset();
-      "frame_start":     test_frame_start();
+      "frame_start": begin
+        test_frame_start();
+        test_frame_mark_restart();
+      end
       "pending":         test_pending();
       "ring_core_reset": test_ring_core_reset();
       default:           fail($sformatf("unknown test %s", test_name));
