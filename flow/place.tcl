@@ -123,6 +123,25 @@ proc flag_groups {block} {
 }
 flag_groups $block
 
+# GRAY FIRST STAGES BESIDE THEIR SOURCES
+# Each channel's read beat count crosses about 1.2 mm from its reader in the
+# north band to its writer in the south band, and the 2 ns bound of a Gray
+# bus leaves too little for that wire. The first stage of each bit goes one
+# row above the register that launches it. The second stage keeps a whole
+# core_clk cycle for the way south.
+set gray_moved 0
+foreach inst [$block getInsts] {
+  if {![string match "u_channel*.u_fifo.u_writer.u_beat_sync.stage*" [$inst getName]]} continue
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set source [[$net getFirstOutput] getInst]
+  if {![[$source getMaster] isSequential]} continue
+  lassign [$source getLocation] x y
+  $inst setLocation $x [expr {$y + [[$source getMaster] getHeight]}]
+  incr gray_moved
+}
+puts "Gray first stages: $gray_moved beside their sources"
+
 # SRAM INPUT BUFFERS
 # Each SRAM signal input gets a buffer just outside the halo, in line with
 # its pin, so that the wire into the pin is a few microns long. The macro's
