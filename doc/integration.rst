@@ -224,20 +224,19 @@ the next preset.
 Power
 -----
 
-``VPWR`` and ``VGND`` are met5 pins at both ends of every strap, on the west
-and east edges. The block's grid is a mesh of upright met4 and flat met5
-straps at a 27.2 um pitch over the whole block, fed only at these pins. The
-chip grid must join every strap end on both edges, since the block's drop is
-computed with its supply at all of them.
+``VPWR`` and ``VGND`` are met5 pins on the west and east edges. The block's
+grid is a mesh of upright met4 and flat met5 straps at a 27.2 um pitch over
+the whole block. Each met5 strap is also drawn as a pin along its whole
+length, but the chip grid must feed the block only at the strap ends and
+must join every strap end on both edges. The block's drop is computed with
+its supply at those ends alone, half a strap width in from the die edge.
 
 The static drop allowed from the supply to the cells is 2% per rail (36 mV
 at 1.8 V), and the drops of the block and the chip add. The block's own drop
-on run B6 is 0.065% per rail (1.17 mV), an estimate with 4 mW per SRAM. The
-drop from the chip's supply to the block's met5 pins may therefore take up
-to 1.93% (34.8 mV) against run B6. The block's share must be measured again
-on the signed-off database, and the chip's allowance follows it. The block
-draws 174.4 mW at tt on the sustained workload, of which 72.5 mW in the SRAMs
-(run B6, an estimate).
+on run B15 is 0.895% at worst (16.1 mV), an estimate with 4 mW per SRAM. The
+drop from the chip's supply to the block's strap ends may therefore take up
+to 1.10% (19.9 mV). The block draws 176.6 mW at tt on the sustained
+workload, of which 72.7 mW in the SRAMs (run B15, an estimate).
 
 Keep-outs
 ---------

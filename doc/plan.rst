@@ -453,7 +453,9 @@ Power and IR drop
 
 Static drop is held to 2% of the supply per rail, 36 mV at 1.8 V, with
 4 mW for each SRAM.
-The block is flat, so it takes the whole budget.
+The drop of the block and the chip's drop to the strap ends add, so the block
+is measured with its supply at the west and east ends of every met5 strap,
+and the chip takes the rest of the 2% (integration notes, "Power").
 
 Scan
 ----
