@@ -11,7 +11,8 @@ for B3, ``backend_fourth_pass.rst`` for B4, ``backend_fifth_pass.rst`` for
 B5, ``backend_sixth_pass.rst`` for B6, ``backend_seventh_pass.rst`` for B7, ``backend_eighth_pass.rst`` for B8,
 ``backend_ninth_pass.rst`` for B9, ``backend_tenth_pass.rst`` for B10, ``backend_eleventh_pass.rst`` for B11
 ``backend_twelfth_pass.rst`` for B12 and ``backend_thirteenth_pass.rst``
-for B13 and B14. ``encoder_revision.rst`` records the RTL revision after
+for B13 and B14, and ``backend_fifteenth_pass.rst`` for B15 and B16.
+``encoder_revision.rst`` records the RTL revision after
 B12, ``antenna_map_b12.rst`` maps B12's antenna nets and
 ``eco_route_changed_nets.rst`` the route of one ECO's changed nets among
 kept wires.
@@ -255,3 +256,21 @@ The surviving mutants have records of their own, ``bench_mutant_7.rst`` and
      - 0
      - 0 router violations after the touch route's 17 iterations; DRC clean, LVS passes; 167 antenna nets
      - 2,903 cells changed by the ECO, 737 by the touch passes, 952 diodes; 55 slew pins, 1 capacitance pin (SRAM dout1[10]); cell area 767,965 um2 (sign-off figure)
+   * - B15
+     - 487d09d (RTL mended at resets, narrowed bridge exceptions, 2 ns on the beat counts), clean clone, empty build folder
+     - the whole make signoff in one go, 9,839 s: signoff run SIGNOFF FAIL, 25 checks pass; fails: clocks (clock-pin slew at tt, 6 pins); open: antenna, slack, electrical; check-clocks fails (channel 0 beat bus skew 2.193 ns in scan shift at ss), check-scan, fourstate and check-floorplan pass
+     - placement -0.217, final global routes -0.582, ECO -0.294; -1.024 routed (sign-off, every mode at ss; the read beat count's 2 ns bound over 1.15 mm)
+     - -6.19 routed (33 endpoints)
+     - +0.074 (ff); recovery and removal pass
+     - 0
+     - 0 router violations after the touch route's 14 iterations; DRC clean, LVS passes; 167 antenna nets
+     - 53 slew and 4 capacitance pins at ss, on the beat counts' repeaters; cell area 761,390 um2; IR 0.895% fed at the strap ends (estimate)
+   * - B16
+     - 03ba227 (B15 with the beat-count first stages beside their sources), clean clone, empty build folder
+     - the whole make signoff in one go, 11,517 s: signoff run SIGNOFF FAIL only on a pending row with nothing under it, repeated on the same build after its removal (see the README); check-scan, fourstate and check-clocks pass, check-floorplan failed on its own narrow rule and passes in its corrected form
+     - placement -0.081, final global routes -0.621, ECO -0.020; -0.071 routed (sign-off, func_high, ss; select_hit[65] into mask[24]); +0.161 in func_low
+     - -0.212 routed (5 endpoints)
+     - +0.063 (ff); recovery and removal pass
+     - 0
+     - 0 router violations after the touch route's 12 iterations; DRC clean, LVS passes; 152 antenna nets
+     - 32 slew pins at ss, no capacitance pin, 6 clock pins over 150 ps at tt; cell area 759,988 um2; IR 0.888% fed at the strap ends (estimate)

@@ -253,7 +253,8 @@ check {[[$tech findLayer $clock_top] getRoutingLevel] <= [[$tech findLayer $top_
 # SCAN
 # Every flop is a scan flop except the synchronizers and the clock control's
 # own flops. A second synchronizer stage is named after the synchronizer's
-# output, so it is known by the first stage that drives it.
+# output, so it is known by the first stage that drives it, through the
+# repeaters of a long wire between them.
 proc driver_of {inst pin} {
   set term [$inst findITerm $pin]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} { return "NULL" }
@@ -270,6 +271,9 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {\.stage\\?\[|^u_clock_control\.} [$inst getName]]} continue
   set driver [driver_of $inst D]
+  while {$driver ne "NULL" && [regexp {__(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [$driver getInst] A]
+  }
   if {$driver ne "NULL" && [regexp {\.stage\\?\[} [[$driver getInst] getName]]} continue
   lappend plain [$inst getName]
 }
