@@ -233,10 +233,10 @@ its supply at those ends alone, half a strap width in from the die edge.
 
 The static drop allowed from the supply to the cells is 2% per rail (36 mV
 at 1.8 V), and the drops of the block and the chip add. The block's own drop
-on run B15 is 0.895% at worst (16.1 mV), an estimate with 4 mW per SRAM. The
+on run B16 is 0.888% at worst (16.0 mV), an estimate with 4 mW per SRAM. The
 drop from the chip's supply to the block's strap ends may therefore take up
-to 1.10% (19.9 mV). The block draws 176.6 mW at tt on the sustained
-workload, of which 72.7 mW in the SRAMs (run B15, an estimate).
+to 1.11% (20.0 mV). The block draws 176.3 mW at tt on the sustained
+workload, of which 72.7 mW in the SRAMs (run B16, an estimate).
 
 Keep-outs
 ---------

@@ -59,7 +59,7 @@ The table gives B16's figures (commit 03ba227) unless it names another run.
 | DRC, LVS | clean | DRC clean, LVS passes | sign-off `drc`, `lvs`, B16 |
 | routing, grid, placement, macros, parasitics, corners | clean | all pass | sign-off, B16 |
 | power on the workload, tt | reported | 176.3 mW (estimate; 72.7 mW in the SRAMs) | sign-off `power`, B16 |
-| static IR drop, the block's share | 2% per rail, shared with the chip | 0.888%, 16.0 mV with the supply only at both ends of every met5 strap (estimate; the chip keeps 1.10%, integration notes); B14's 0.045% had the supply along every whole strap | sign-off `ir` with `[power] sources`, B16 |
+| static IR drop, the block's share | 2% per rail, shared with the chip | 0.888%, 16.0 mV with the supply only at both ends of every met5 strap (estimate; the chip keeps 1.11%, integration notes); B14's 0.045% had the supply along every whole strap | sign-off `ir` with `[power] sources`, B16 |
 | outline (goal) | at most 6,366,744 um2 | 6,366,743.7 um2 | sign-off `goals`, B16 |
 | hand-off views | every view, checked | 20 views built and checked (`make handoff` passes); pin margins in doc/handoff.rst are B14's | `make handoff`, B16 |
 | whole sign-off run | SIGNOFF PASS | **SIGNOFF OPEN**, 25 checks pass; open: antenna, slack, clocks, electrical (the make step said SIGNOFF FAIL on the capacitance row under which nothing failed; the row was removed and the command run again on the same build) | `signoff run`, B16 |
