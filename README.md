@@ -87,7 +87,8 @@ Other targets:
 | `make latency-check` | the workload on two copies of the RTL whose words reach the FIFO one and two stages late: the first must pass, the second must meet the latency check's error |
 | `make sequencer-equivalence` | proves the revised stall and request logic equal to the frozen sequencer's (Yosys `equiv_*`), so the sequencer model's results hold |
 | `make scan` / `cts` / `global-route` / `route` / `eco` / `finish` / `gds` | the back end to `6_final.odb` and `6_final.gds` |
-| `make check-clocks` / `check-scan` / `check-floorplan` | clock skew and insertion at every corner, Gray-bus skew; scan chains and shift simulation; floorplan and scan targets |
+| `make check-clocks` / `check-scan` / `check-floorplan` | clock skew and insertion at every corner, the skew of each Gray bus (timestamp and both beat counts); scan chains and shift simulation; floorplan and scan targets |
+| `make power-sources` | prints the IR check's feed points, both ends of every met5 strap, from `2_pdn.odb`; the `[power]` table of `signoff/frostfish_evr.toml` is its output |
 | `make handoff` | the hand-off views: GDS, LEF with pin antenna data, Liberty per mode and corner, netlists, DEF, SPEF per corner, SDC per mode, and their checks (`make check-handoff`; `doc/handoff.rst`) |
 | `make eco` | the ECO stage on the routed database: repairs, repeaters and the reset and scan-clock edits per corner and mode on the routed stage's extraction, diodes and a route of every net, the touch passes on the ECO's own extraction with a second route, and the antenna pass; `finish` reads its result |
 | `make signoff` | outside CI: rebuild to GDS, hand-off views, the whole `signoff run` and the project's own checks, with a summary |
